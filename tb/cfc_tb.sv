@@ -200,6 +200,7 @@ module cfc_tb;
   bit          l2_shuffle = 0;
   int          l2_gap_percent = 0;
   int          l2_corrupted_total = 0;
+  logic [63:0] l2_held = '0;
   longint      l2_req_present_since = 0;
   bit          l2_req_was_valid = 0;
   bit          l2_req_was_taken = 0;
@@ -798,7 +799,8 @@ module cfc_tb;
         int chosen;
         chosen = -1;
         for (int r = 0; r < l2_pending.size(); r++) begin
-          if (l2_pending[r].due <= ncycle && (chosen < 0 || (l2_shuffle && pick(random_l2, 2) == 0))) begin
+          if (l2_pending[r].due <= ncycle && !l2_held[l2_pending[r].tag] &&
+              (chosen < 0 || (l2_shuffle && pick(random_l2, 2) == 0))) begin
             chosen = r;
             if (!l2_shuffle) begin
               break;
@@ -1603,6 +1605,119 @@ module cfc_tb;
     clear_log();
   endtask
 
+  // keys of stream s on line boundaries, so that a key of up to 64 bytes
+  // comes back in one beat
+  function automatic void align_stream(int s);
+    m.stream_base[s] = {m.stream_base[s][43:6], 6'd0};
+    for (int i = 0; i < m.stream_count[s]; i++) begin
+      for (int b = 0; b < m.cfg_key_bytes; b++) begin
+        m.memory[m.record_address(s, i) + 44'(b)] = key_byte(m.raw_key[s][i], b);
+      end
+    end
+  endfunction
+
+  function automatic void number_stream(int s, int count, int first, int step);
+    for (int i = 0; i < count; i++) begin
+      m.raw_key[s][i] = m.number_key(64'(first + i * step));
+    end
+    m.place_stream(s, count);
+    align_stream(s);
+  endfunction
+
+  task automatic wait_corrupted(int count, int limit);
+    int first_total;
+    int cycles;
+    first_total = l2_corrupted_total;
+    cycles = 0;
+    while (l2_corrupted_total < first_total + count && cycles < limit) begin
+      @(negedge clk_nest);
+      cycles++;
+    end
+    if (l2_corrupted_total < first_total + count) begin
+      error($sformatf("bench: %0d of %0d bad beats delivered", l2_corrupted_total - first_total, count));
+    end
+  endtask
+
+  task automatic wait_held(int count, int limit);
+    int cycles;
+    int waiting;
+    cycles = 0;
+    do begin
+      @(posedge clk_nest);
+      cycles++;
+      waiting = 0;
+      foreach (l2_pending[r]) begin
+        if (l2_held[l2_pending[r].tag]) begin
+          waiting++;
+        end
+      end
+    end while ((waiting < count || l2_active) && cycles < limit);
+    if (waiting < count) begin
+      error($sformatf("bench: %0d of %0d held L2 requests arrived", waiting, count));
+    end
+  endtask
+
+  task automatic wait_errinj(logic [31:0] expected, int tries, string what);
+    logic [31:0] value;
+    int count;
+    count = 0;
+    do begin
+      ahb_read(REG_ERRINJ, value);
+      count++;
+    end while (value != expected && count < tries);
+    m.check_register(REG_ERRINJ, value, expected, what, ncycle);
+  endtask
+
+  // three corrected errors: the replay of a step that waits for stream 0's
+  // next key (NODE_READ) and the retried keys of streams 1 and 2. Stream 3's
+  // key is returned just before the retries so that they end in consecutive
+  // cycles, and the lag moves them past the tree's event. ERRCOUNT must count
+  // three in every case, including the one where a key fetch event waits
+  // behind the tree's and the second key fetch event follows it.
+  task automatic held_event_case(int lag);
+    logic [31:0] value;
+    number_stream(0, 4, 10, 10);
+    number_stream(1, 4, 100, 10);
+    number_stream(2, 4, 200, 10);
+    number_stream(3, 4, 300, 10);
+    m.corrupt_left[1][1] = 1;
+    m.corrupt_left[2][1] = 1;
+    load_streams(0, 3);
+    wait_l2_idle(500);
+    l2_held[3:0] = 4'b1001;
+    start_merge(4);
+    wait_corrupted(2, 2000);
+    l2_held[2:1] = 2'b11;
+    wait_held(4, 2000);
+    ahb_write(REG_ERRINJ, 32'(INJ_NODE_READ));
+    wait_errinj(0, 20, "ERRINJ after a node read target with a step waiting");
+
+    @(negedge clk_nest);
+    l2_held[0] = 0;
+    repeat (lag) @(negedge clk_nest);
+    l2_held[3] = 0;
+    @(negedge clk_nest);
+    l2_held[2:1] = 2'b00;
+    wait_merge(2000, ST_OK);
+
+    ahb_read(REG_ERRLOG, value);
+    if (value[15:0] !== '0 || value[16] !== 1'b1 || value[31:26] !== '0 ||
+        !({value[19:17], value[25:20]} inside {{3'(CAUSE_NODE), 6'd0}, {3'(CAUSE_L2), 6'd1}, {3'(CAUSE_L2), 6'd2}})) begin
+      error($sformatf("held events, lag %0d: ERRLOG %h, expected the first of three corrected errors", lag, value));
+    end
+    ahb_check(REG_ERRCOUNT, 32'd3, $sformatf("held events, lag %0d: ERRCOUNT after three corrected errors", lag));
+    clear_log();
+  endtask
+
+  task automatic held_event_counts();
+    l2_setup(4, 100, 0, 0);
+    configure(8, 64, 0);
+    for (int lag = 6; lag <= 14; lag++) begin
+      held_event_case(lag);
+    end
+    l2_held = '0;
+  endtask
+
   task automatic test_errors_inject();
     watchdog_cycles = 40000;
     l2_setup(14, 90, 1, 0);
@@ -1615,6 +1730,10 @@ module cfc_tb;
     inject_in_merge(INJ_STREAM_WRITE, 1, CAUSE_STREAM, 0, 0);
     inject_in_merge(INJ_FIFO_WRITE, 1, CAUSE_FIFO, 0, 1);
     inject_tie_read();
+    if ($test$plusargs("held_errors")) begin
+      held_event_counts();
+      l2_setup(14, 90, 1, 0);
+    end
     configure(40, 48, 0);
     random_merge(8, 8, 0, 3000);
     check_errlog(32'h0, 0, "after the injections");
