@@ -1,8 +1,7 @@
-.PHONY: route eco eco-setup final views
+.PHONY: route eco final views
 
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
-eco-setup: $(BUILD)/5_4_eco_setup.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 
 # global route
@@ -26,19 +25,12 @@ $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb flow/eco.tcl flow/settings.tcl $(FUNC
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	$(call run,env ODB_IN=$(@D)/5_2_route.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ $(OPENROAD) flow/eco.tcl,5_3_eco)
 
-# a second round for the setup left by the first round's reroute
-$(BUILD)/eco_setup.stamp: $(BUILD)/5_3_eco.odb flow/eco_setup.tcl flow/settings.tcl $(FUNC_SDC) FORCE
-	$(call stamp,)
-
-$(BUILD)/5_4_eco_setup.odb: $(BUILD)/eco_setup.stamp
-	$(call run,env ODB_IN=$(@D)/5_3_eco.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ $(OPENROAD) flow/eco_setup.tcl,5_4_eco_setup)
-
 # fill, final checks, database, DEF and netlist
-$(BUILD)/final.stamp: $(BUILD)/5_4_eco_setup.odb flow/final.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb flow/final.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call stamp,)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.stamp
-	$(call run,env ODB_IN=$(@D)/5_4_eco_setup.odb SDC_FILE=$(FUNC_SDC) REPORT=$(@D)/6_final.rpt ODB_OUT=$(@D)/6_final.odb $(OPENROAD) flow/final.tcl,6_final)
+	$(call run,env ODB_IN=$(@D)/5_3_eco.odb SDC_FILE=$(FUNC_SDC) REPORT=$(@D)/6_final.rpt ODB_OUT=$(@D)/6_final.odb $(OPENROAD) flow/final.tcl,6_final)
 
 # layout
 $(BUILD)/gds.stamp: $(BUILD)/6_final.def flow/gds.py FORCE
