@@ -1012,7 +1012,10 @@ Clock tree
 
 Each clock has its own tree. The macros' clock pins hang on an early branch,
 so that the tree rather than buffers meets their 50 ps input hold. Clock
-wires are estimated on M5.
+wires are estimated on M5. The registers behind each clock gate are brought
+within half a delay buffer (15 ps) of the main tree's mean arrival at SS,
+once before the macro branch and again after it, because each macro buffer
+hangs the wire to its macro on the tree net that it taps.
 
 Budgets
 -------

@@ -137,62 +137,68 @@ for {set pass 0} {$padded && $pass < 8} {incr pass} {
 # the timed tree, a late gate moves up its driver chain a buffer at a time
 # and an early one gets delay buffers, until its registers are within half a
 # delay buffer of the main tree's.
-dict for {clock_net clock_gates} $gates {
-  set direct {}
-  foreach iterm [clock_sinks $clock_net] {
-    if {[dict exists $register_pins $iterm]} {
-      lappend direct $iterm
-    }
-  }
-  set target [mean_arrival $direct arrival_max_rise]
-  foreach gate $clock_gates {
-    set clock_pin [$gate findITerm CLK]
-    set gated [lmap iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
-      expr {[dict exists $register_pins $iterm] ? $iterm : [continue]}
-    }]
-    set late [expr {[mean_arrival $gated arrival_max_rise] - $target}]
-    set moves 0
-    while {$late > $half_step} {
-      set driver [[$clock_pin getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
+proc balance_gates {gates register_pins delay_cell half_step pass} {
+  dict for {clock_net clock_gates} $gates {
+    set direct {}
+    foreach iterm [clock_sinks $clock_net] {
+      if {[dict exists $register_pins $iterm]} {
+        lappend direct $iterm
       }
-      set driver [$driver getInst]
-      set upstream [[$driver findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $upstream
-      estimate_parasitics -placement
-      set late [expr {[mean_arrival $gated arrival_max_rise] - $target}]
-      incr moves
     }
-    set pads 0
-    lassign [$gate getLocation] x y
-    while {$late < -$half_step} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$gate getName]/CLK"] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_delay -net_name clock_delay_net
-      estimate_parasitics -placement
+    set target [mean_arrival $direct arrival_max_rise]
+    foreach gate $clock_gates {
+      set clock_pin [$gate findITerm CLK]
+      set gated [lmap iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+        expr {[dict exists $register_pins $iterm] ? $iterm : [continue]}
+      }]
       set late [expr {[mean_arrival $gated arrival_max_rise] - $target}]
-      incr pads
+      set moves 0
+      while {$late > $half_step} {
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set driver [$driver getInst]
+        set upstream [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        estimate_parasitics -placement
+        set late [expr {[mean_arrival $gated arrival_max_rise] - $target}]
+        incr moves
+      }
+      set pads 0
+      lassign [$gate getLocation] x y
+      while {$late < -$half_step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$gate getName]/CLK"] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_delay -net_name clock_delay_net
+        estimate_parasitics -placement
+        set late [expr {[mean_arrival $gated arrival_max_rise] - $target}]
+        incr pads
+      }
+      utl::info FLW 10 [format "%s pass %d: %d buffers up, %d delay buffers, %.1f ps from the main tree" \
+        [$gate getName] $pass $moves $pads $late]
     }
-    utl::info FLW 10 [format "%s: %d buffers up, %d delay buffers, %.1f ps from the main tree" \
-      [$gate getName] $moves $pads $late]
   }
 }
+balance_gates $gates $register_pins $delay_cell $half_step 1
 
 # tree buffers left without a load by the moves
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+proc remove_idle_buffers {block} {
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [llength [$output getITerms]] == 1} {
+      utl::info FLW 11 "[$inst getName] removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
   }
-  set output [[$inst findITerm Y] getNet]
-  if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [llength [$output getITerms]] == 1} {
-    utl::info FLW 11 "[$inst getName] removed"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+remove_idle_buffers $block
 
 # macro branch
 # The fakerams' 50 ps input hold is met by clocking them early rather than
@@ -287,6 +293,14 @@ foreach iterm $macro_clock_pins {
   utl::info FLW 12 [format "%s from %s through %s and %d delay buffers, %.1f ps ahead of the registers at FF, hold slack %.1f ps" \
     $name [$tap getName] [[$buffer getMaster] getName] $delays $offset $worst]
 }
+
+# clock gates again
+# The macro buffers hang long wires on the tree nets they tap, which in run
+# 5 made the gates below three key-store taps 40 ps later than at the first
+# pass (level-3 node gates 53 ps behind the main tree at SS), and the tree
+# paths launched there were the worst of the design after routing.
+balance_gates $gates $register_pins $delay_cell $half_step 2
+remove_idle_buffers $block
 
 # clock slews
 # The clock slew limit is 60 ps at TT, about 90 ps at SS by the buffer
