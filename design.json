@@ -65,7 +65,7 @@
       "+test=presorted",
       "+test=backpressure",
       "+test=errors_l2",
-      "+test=errors_inject",
+      "+test=errors_inject +held_errors",
       "+test=nest_reset",
       "+test=fab_reset",
       "+test=abort",

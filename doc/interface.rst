@@ -885,7 +885,10 @@ registers, except where the table says so.
        LOAD uses the new configuration.
    * - Error log
      - Events from several units in one cycle
-     - Recorded one per cycle in the order tree, key fetch, compare, output.
+     - Each corrected event is counted in ERRCOUNT in the next cycle. The
+       events are offered to ERRLOG one per cycle in the order tree, key
+       fetch, compare, output, and an event still waiting for its turn gives
+       way to a newer one of the same unit.
    * - Issue port during a merge
      - Operations and the merge's completion
      - See Core issue.

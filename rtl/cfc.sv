@@ -100,6 +100,7 @@ module cfc #(
   logic       log_fatal;
   logic [2:0] log_cause;
   logic [5:0] log_stream;
+  logic [2:0] log_corrected;
 
   // operation control
   logic        busy;
@@ -231,7 +232,8 @@ module cfc #(
       .log_valid        (log_valid),
       .log_fatal        (log_fatal),
       .log_cause        (log_cause),
-      .log_stream       (log_stream)
+      .log_stream       (log_stream),
+      .log_corrected    (log_corrected)
   );
 
   cfc_tree u_tree (
@@ -455,7 +457,8 @@ module cfc #(
       .log_valid     (log_valid),
       .log_fatal     (log_fatal),
       .log_cause     (log_cause),
-      .log_stream    (log_stream)
+      .log_stream    (log_stream),
+      .log_corrected (log_corrected)
   );
 
 endmodule

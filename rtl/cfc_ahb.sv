@@ -29,7 +29,8 @@ module cfc_ahb #(
     input  logic        log_valid,
     input  logic        log_fatal,
     input  logic [2:0]  log_cause,
-    input  logic [5:0]  log_stream
+    input  logic [5:0]  log_stream,
+    input  logic [2:0]  log_corrected
 );
 
   // crossing: request and holding registers from the fabric side,
@@ -92,7 +93,8 @@ module cfc_ahb #(
       .log_valid     (log_valid),
       .log_fatal     (log_fatal),
       .log_cause     (log_cause),
-      .log_stream    (log_stream)
+      .log_stream    (log_stream),
+      .log_corrected (log_corrected)
   );
 
 endmodule

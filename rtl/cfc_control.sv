@@ -50,7 +50,8 @@ module cfc_control (
     output logic        log_valid,
     output logic        log_fatal,
     output logic [2:0]  log_cause,
-    output logic [5:0]  log_stream
+    output logic [5:0]  log_stream,
+    output logic [2:0]  log_corrected
 );
 
   localparam logic [1:0] OpLoad  = 2'd0;
@@ -310,6 +311,21 @@ module cfc_control (
   assign event_stream[3] = 6'd0;
 
   assign grant = held_valid & ~(held_valid - 4'd1);
+
+  // corrected events are counted as they arrive
+  // A held event that is still waiting can be replaced by a newer one of the
+  // same source, so a count taken from the log would miss the older one.
+  logic [3:0] corrected_now;
+
+  assign corrected_now = event_corr & ~event_fatal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_corrected <= 3'd0;
+    end else begin
+      log_corrected <= 3'(corrected_now[0]) + 3'(corrected_now[1]) + 3'(corrected_now[2]) + 3'(corrected_now[3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -25,7 +25,8 @@ module cfc_regs #(
     input  logic        log_valid,
     input  logic        log_fatal,
     input  logic [2:0]  log_cause,
-    input  logic [5:0]  log_stream
+    input  logic [5:0]  log_stream,
+    input  logic [2:0]  log_corrected
 );
 
   localparam logic [2:0] ID_INDEX       = 3'd0;
@@ -176,18 +177,20 @@ module cfc_regs #(
   end
 
   // corrected error count, saturating
-  logic        corrected_event;
   logic [15:0] corrected_count;
+  logic [16:0] corrected_sum;
 
-  assign corrected_event = log_valid & ~log_fatal;
+  assign corrected_sum = {1'b0, corrected_count} + 17'(log_corrected);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_count <= '0;
     end else if (errcount_write) begin
-      corrected_count <= {15'd0, corrected_event};
-    end else if (corrected_event && corrected_count != '1) begin
-      corrected_count <= corrected_count + 16'd1;
+      corrected_count <= 16'(log_corrected);
+    end else if (corrected_sum[16]) begin
+      corrected_count <= '1;
+    end else begin
+      corrected_count <= corrected_sum[15:0];
     end
   end
 
