@@ -1316,3 +1316,17 @@ commit is restored before a replay, so the RTL writes the flop levels only at
 the commit. A tie resumes from registers only. Compare jobs run in the order
 their keys became complete, to bound the wait of a winner. What each model
 leaves out, and its run time, is given with the models (``model/``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b8f01f0. A later change to rtl/ needs a reason
+from a report, a review or a failing test, and its commit names that
+reason. The last two changes before the freeze had such reasons. Stream-table
+word 0 is checked only for a stream that has started or is not at the end
+of its run (commit 5a95857), because gate-level simulation of run 4_route
+raised machine checks from a random start. ERRCOUNT counts each corrected
+event as it arrives (commit b8f01f0), because the bench case of three held
+events (test=errors_inject with +held_errors) read 2 for 3. Run 5_route is
+built from the RTL before the second change, so that change has not yet
+been through layout.

@@ -87,3 +87,36 @@ without taps. The record of each run is in the file of its name.
      - 49% (OpenROAD's design area over the core)
      - not counted at this stage
      - not counted at this stage
+   * - 5_route
+     - 8c878b1
+     - detailed route, before repair
+     - -79.4
+     - not read
+     - -6.8 ps
+     - 0
+     - 13,859 (OpenROAD's design area)
+     - 49% (OpenROAD's design area over the core)
+     - not counted at this stage
+     - not counted at this stage
+   * - 5_route
+     - 8c878b1
+     - final (sign-off), after the first repair round on the routed database
+     - -23.6
+     - -261
+     - met, +2.9 ps
+     - 0
+     - 13,883 (OpenROAD's design area)
+     - 57.6% (own report)
+     - 48,904 placed (45,317 standard cells)
+     - 7.3%
+   * - 5_route
+     - 1a3e178
+     - final, after a second repair round (taken out)
+     - -52.1
+     - -988
+     - +2.1 ps at FF
+     - 0
+     - 13,887 (OpenROAD's design area)
+     - not counted
+     - not counted
+     - not counted

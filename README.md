@@ -15,43 +15,47 @@ The block is one flat level in ASAP7 at 900 MHz (nest clock) and 300 MHz
 (fabric clock), with 11 SRAM macros, on an L-shaped outline whose northeast
 corner is left to the core's L2 controller.
 
-![routed design, run 4_route](runs/4_route.png)
+![routed design, run 5_route](runs/5_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the review of the plan is doc/design_review.rst.
 
 ## Targets and results
 
-Layout, timing, power and drop figures come from run 4_route (commit
-16c64d3, routed to GDS) as read by the whole `signoff run signoff/cfc.toml`
-in modes func and shift; placement figures from run 3_place (commit 562eb2f).
-Bench, coverage and mutant figures come from sign-off's function checks on
-the RTL of commit 5a95857, which adds the gate-level fix below to the RTL of
-run 4_route. Timing is at SS (0.63 V, 100 C) and FF with
-extracted parasitics, 5% derates and 10% on the macros.
+Layout, timing, power and drop figures come from run 5_route (flow of
+commit 8c878b1, routed to GDS) as read by the whole `signoff run
+signoff/cfc.toml --record` at commit 69f9fca in modes func and shift, and
+recorded in runs/signoff.csv; the outline from run 3_place (commit
+562eb2f). That layout is built from the RTL of commit 5a95857. Bench,
+coverage and mutant figures come from sign-off's function checks on the RTL
+of commit b8f01f0, which adds the ERRCOUNT fix below. Timing is at SS (0.63 V,
+100 C), TT and FF with extracted parasitics, 5% derates and 10% on the
+macros.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | WNS -25.6 ps, TNS -338 ps (36 endpoints) | run 4_route, sign-off |
-| fabric clock | 3333 ps | met, +1492 ps | run 4_route |
-| hold at SS, TT and FF | no violation | -14.0 ps at FF (11 scan shift endpoints), -7.3 ps at TT | run 4_route, sign-off |
-| scan shift | 10 ns on both clocks | setup met; hold as in func; all 12 chains shift in simulation (`make scan-flush`) | run 4_route |
-| SLVT share | at most 25% of cells | 5.3% after the clock stage | run 4_route |
-| max transition | 150 ps (100 ps aimed at on data nets) | 28 pins over, worst 220 ps | run 4_route, sign-off |
-| clock transition | 60 ps | 78 ps at 9 pins under one gate (TT) | run 4_route, sign-off |
-| clock skew and insertion (own script) | reported | clk_nest 67.5 ps skew, 325 ps insertion at SS; fakerams 53 ps ahead | run 4_route |
-| cells | planned about 50,000 instances, ceiling 100,000 | 44,671 placed cells (31,171 logic cells), 11 macros; the specification plans about 41,000 | run 4_route |
+| nest clock, setup at SS | 1111 ps, no violation | WNS -23.6 ps, TNS -261 ps (23 of 12,554 endpoints) | run 5_route, sign-off |
+| fabric clock | 3333 ps | met, +1456 ps | run 5_route, final stage |
+| hold at SS, TT and FF | no violation | met, worst +2.9 ps | run 5_route, sign-off |
+| scan shift | 10 ns on both clocks | setup and hold met; all 12 chains shift in simulation (`make scan-flush`) | run 5_route |
+| SLVT share | at most 25% of cells | 7.3% (3,315 of 45,317) | run 5_route, `make reports` |
+| max transition | 150 ps (100 ps aimed at on data nets) | 5 pins over, worst 164 ps | run 5_route, sign-off |
+| clock transition | 60 ps | met, worst 35.0 ps at TT | run 5_route, sign-off |
+| clock skew and insertion (own script) | reported | clk_nest 66.6 ps skew, 349 ps insertion at SS; fakerams 41.6 ps ahead | run 5_route, `make reports` |
+| stepping B exposure (own script) | 3% of instances, 8% of cell area | 310 instances (0.68%), 50.0 um2 (0.80%); 14 hold endpoints at FF, 1,437 data pins over 100 ps | run 5_route, `make reports` |
+| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | run 5_route, `make reports` |
+| cells | planned about 50,000 instances, ceiling 100,000 | 48,904 placed instances: 45,317 standard cells, 3,576 taps, 11 macros (33,121 cells after synthesis); the specification plans about 41,000 | run 5_route |
 | outline | L, 1.6:1 box, notch 35% x 40% | 218.16 x 136.08 um box, notch 75.60 x 54.00 um | run 3_place |
-| routing | signals on M1 to M7, no overflow, no DRC | no global-route overflow; 2 M4 spacing markers | run 4_route |
-| static IR drop | 3% per rail | VDD 3.79%, VSS 6.07% | run 4_route, sign-off |
-| power | reported | 62.4 mW on the workload, 51.2 mW of it in the fakerams | run 4_route, sign-off |
-| DRC and LVS | no class beyond a stock block's | pass (62 sampled windows) | run 4_route, sign-off |
-| gate-level simulation | every run from four starts | 4 runs fail from one random start | run 4_route, sign-off |
+| routing | signals on M1 to M7, no overflow, no DRC | no global-route overflow; 1 M4 spacing marker at a fakeram pin | run 5_route, sign-off |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | run 5_route, sign-off |
+| power | reported | 62.6 mW on the workload, 51.2 mW of it in the fakerams | run 5_route, sign-off |
+| DRC and LVS | no class beyond a stock block's | pass (62 sampled windows) | run 5_route, sign-off |
+| gate-level simulation | every run from four starts | pass | run 5_route, sign-off |
 | merge interval, codewords deciding | at most 7 cycles | 5 | bench, test=workload |
 | tie cost | at most 2 cycles per 32-byte chunk | 1.5 | bench, test=ties |
 | mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | bench, test=workload |
 | presorted runs (fetch-bound) | reported | 39.9 cycles per record | bench, test=presorted |
-| coverage | 90% of lines and branches | 97.1% of lines, 96.8% of branches | sign-off coverage |
+| coverage | 90% of lines and branches | 97.0% of lines, 96.6% of branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 
 ## Closed and open
@@ -61,54 +65,41 @@ step and of the AHB crossing (`make model`); the Python reference model and
 its cases; the full RTL at KEY_BYTES = 128 with all 11 macros; the
 self-checking testbench (12 runs) with coverage; the constraints of both
 modes; the flow from synthesis to GDS on the L floorplan (`make final`), with
-scan chains, clock trees and a global route without overflow; a whole
-sign-off run in both modes (run 4_route); the scan shift simulation of every
-chain.
+scan chains, clock trees, a global route without overflow and the repair on
+the routed database; a whole sign-off run in both modes with its record
+(run 5_route); the scan shift simulation of every chain; the own reports
+(`make reports`) and the hand-off views (`make views`) of run 5_route.
+Gate-level simulation, static IR drop and clock slews, open after run
+4_route, pass in run 5_route. The RTL is frozen at commit b8f01f0 (doc/plan.rst,
+RTL freeze); a later change to rtl/ needs a reason from a report, a review
+or a failing test.
 
 Open, each a row of signoff/pending where sign-off judges it:
-- gate-level simulation: from one random start of flops and fakerams, four
-  runs of run 4_route raised a machine check, because a stream that was
-  never loaded had its stream-table word 0 read and parity-checked. The RTL
-  of commit 5a95857 checks word 0 only for a stream that has started or is
-  not at end of run. Its synthesis netlist passed all 12 runs from 201
-  random starts in an own simulation, and the bench is unchanged, but no
-  routed design with it has been through sign-off yet.
-- setup (-25.6 ps), hold (-14.0 ps) and data slews (220 ps) after routing.
-  flow/eco.tcl repairs them on the routed database from extracted
-  parasitics (`make eco`, between detailed routing and the final stage);
-  its result has not yet been through sign-off.
-- static IR drop over the tree fakerams (VDD 3.79%, VSS 6.07%). The grid of
-  commit fd8efd5 puts an M7 strap under every M9 strap, halves the M8 pitch
-  and doubles the grid over the two tree fakerams. An own estimate on the
-  run 4_route placement, whose method gave sign-off's figures for the old
-  grid, reads 1.48% and 1.57%. Each fakeram counts with its Liberty power
-  plus the limits' macro power, about twice the specification's figure.
-- 9 clock pins over the 60 ps clock slew limit. Clock drivers over 80 ps at
-  SS are now upsized in the clock stage and again on extracted parasitics;
-  not yet through sign-off. The 2 M4 spacing markers are not yet answered.
-- run 5 (commits 5a95857 to 8c878b1) was started from synthesis with all
-  of the above and had not reached sign-off when work stopped. After its
-  clock stage (runs/5_grt.rst) setup was -12.0 ps at SS (TNS -28.1 ps),
-  against -22.9 ps at the same point of run 4_route, and hold +7.5 ps at FF.
-  At the end of global routing (no overflow) it was -71.3 ps (TNS -2,085
-  ps) against -39.5 ps in run 4_route, and hold -3.1 ps at FF. The worst
-  paths launch from the tree's gated registers, whose clock comes 60 to 120
-  ps later than that of their captures, and run to the stream table, whose
-  address nets are long enough for the slew repair to add 125 ps of wire
-  buffers.
+- setup at SS, -23.6 ps on 23 endpoints (TNS -261 ps). The worst paths
+  launch from the tree's gated select registers, whose clocks come 30 to 80
+  ps after those of their captures, through about 1,000 ps of the step's
+  logic to the stream-table address and the loser registers. A second
+  repair round on the routed database with a 15 ps margin ended at -52.1
+  ps, because its slew repair put wire buffers on critical nets, and was
+  taken out (runs/5_route.rst).
+- 5 data pins over the 150 ps slew limit, worst 164 ps.
+- 1 M4 spacing marker where a wire leaves a pin of a key-store parity
+  fakeram; run 4_route had the same marker, and no fix has been tried.
+- run 5_route is built from the RTL of commit 5a95857, so the ERRCOUNT fix
+  of commit b8f01f0 has not yet been through layout, gate-level simulation or
+  the layout checks. The next run also takes the second clock-gate pass of
+  commit 4d0a8f0, which in a trial on run 5's placement cut clk_nest's skew at
+  SS from 71.1 to 52.8 ps and setup at global route from -71.3 to -64.3 ps.
+
+Other open items:
 - the clock stage is slow (78 minutes in run 5): about 33 minutes to build
-  and balance the trees, and setup repair moves that cost about 3 s each (an
-  unbounded repair took 100 minutes for 1,900 moves), so setup repairs are
-  now bounded. A probe traced the cost to the paths that clock reconvergence
-  pessimism removal keeps at each timing point; a first repair pass with it
-  turned off halved the repair time in the probe and has not been tried in
-  the flow. -max_iterations does not stop at its count, since every
-  remaining failing endpoint still gets one move.
-- the hand-off views (LEF, Liberty per corner, SPEF, SDC) from `make views`
-  and the own reports from `make reports` have not been written for a
-  routed design with the current RTL.
-- RTL freeze is not declared: the RTL fix above has not yet been through the
-  whole flow and sign-off.
+  and balance the trees, and setup repair moves that cost about 3 s each, so
+  setup repairs are bounded. A probe traced the cost to the paths that clock
+  reconvergence pessimism removal keeps at each timing point. At global
+  route, a first pass with it turned off, buffer removal skipped and a last
+  setup pass after the slew repair took 23 instead of 29 minutes and ended
+  6 ps better; it is not in the flow. -max_iterations does not stop at its
+  count, since every remaining failing endpoint still gets one move.
 - weaknesses known from probes and reasoning, not yet answered by a test:
   no error-injection target reaches stream-table word 0, so the owed-fetch
   read-back error path and the replay after nodes were written (two
@@ -117,16 +108,21 @@ Open, each a row of signoff/pending where sign-off judges it:
   shown equivalent by a formal proof. The held stream of a compare error in
   cfc_control (event_corr[2]) differs at the ports only when the compare
   event waits three cycles behind tree and key-fetch events and ERRLOG's
-  corrected entry is cleared in a window of one to three cycles, which the
-  bench does not arrange. By reading the code, a held key-fetch or compare
-  event that is still waiting is replaced by a newer one of the same unit,
-  so ERRCOUNT could count one corrected error for two; no run has produced
-  the case. An ERRINJ target written in the cycle an earlier one fires can
-  be cleared, against the interface's rule. An RTL assertion in cfc_tree
-  (the wait count of a level-3 look-ahead) is guarded only by the reset
-  input and fired once before reset from a random start in an own RTL
-  simulation. The Murphi merge-step model leaves out the flop levels, merge
-  start, abort, reset and the L2 and FIFO errors (model/README.rst).
+  corrected entry is cleared in a window of one to three cycles. A directed
+  probe of about 2,600 timings and key lengths never made the compare event
+  wait more than two cycles: a corrected key-fetch retry blocks the next
+  beat, key-store writes wait for the compare job's reads, and a machine
+  check stops the next job. No proof that the mutant is equivalent has been
+  tried. ERRLOG keeps the newer of two events of one unit when the older is
+  still waiting, so its entry may not be the first event. An ERRINJ target
+  written in the cycle an earlier one fires can be cleared, against the
+  interface's rule. An RTL assertion in cfc_tree (the wait count of a
+  level-3 look-ahead) is guarded only by the reset input and fired once
+  before reset from a random start in an own RTL simulation. The Murphi
+  merge-step model leaves out the flop levels, merge start, abort, reset and
+  the L2 and FIFO errors (model/README.rst).
+- the limits add each fakeram's macro power to its Liberty power, about
+  twice the macro power of the specification; IR drop passes with it.
 - the KEY_BYTES = 64 build is synthesized (31,415 cells) but not simulated.
 
 ## Use
@@ -142,6 +138,7 @@ command, which is the project's sign-off.
 | `make place` | synthesis, floorplan, scan, placement into build/cfc/ |
 | `make final` | clock trees, routing, the routed-database repair, fill, final database, DEF, netlist and GDS |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist (own check; `make scan-flush-case` must see it fail on broken chains) |
+| `make reports` | own reports on the final database: stepping B exposure, utilization over the L, SLVT share, clock skew and insertion (`make reports-case` must see each fail on a bad input) |
 | `make views` | hand-off views, one session for each corner |
 | `make synth-64` | synthesis at KEY_BYTES = 64 into build/cfc64/, outside the signed-off build |
 | `make model` | both Murphi models (outside CI) |
