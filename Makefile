@@ -16,7 +16,7 @@ YOSYS    := yosys
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-64 floorplan place ci-flow clean FORCE
-.PHONY: ci bench early check-floorplan check-floorplan-case xcheck xcheck-case model model-test
+.PHONY: ci bench bench-64 early check-floorplan check-floorplan-case xcheck xcheck-case model model-test
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -118,10 +118,19 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 bench: $(BUILD)/3_3_place.odb
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -D odb=$< --out build/signoff/bench
 
+# the testbench at KEY_BYTES = 64, simulation only
+BENCH_64 := build/$(DESIGN)64/bench
+
+$(BENCH_64)/design.json: design.json rtl/cfc.sv scripts/key_bytes_design.py
+	python3 scripts/key_bytes_design.py 64 $(BENCH_64)
+
+bench-64: $(BENCH_64)/design.json
+	$(SIGNOFF) -j $(THREADS) --only design,bench -D design=$< --out build/signoff/bench64
+
 early: $(BUILD)/3_2_gplace.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
-ci: bench model-test xcheck xcheck-case formal formal-case ci-flow early check-floorplan check-floorplan-case
+ci: bench bench-64 model-test xcheck xcheck-case formal formal-case ci-flow early check-floorplan check-floorplan-case
 
 # the whole sign-off of a build from scratch, then the own checks
 # Every check runs even after a failure, and only SIGNOFF PASS with every own

@@ -75,9 +75,10 @@ Plan review
      - medium
      - The 64-byte layout is stated ({stream, slot, chunk}, two write cycles
        per window). Values are unit-aligned and never straddle a chunk.
-     - Synthesis at ``KEY_BYTES`` = 64 (``make synth-64``), outside the
-       signed-off build. Testbench at ``KEY_BYTES`` = 64.
-     - synthesis yes, testbench planned
+     - Synthesis at ``KEY_BYTES`` = 64 (``make synth-64``) and every
+       testbench run at ``KEY_BYTES`` = 64 (``make bench-64``), outside the
+       signed-off build.
+     - yes, RTL only
    * - 6
      - A nest reset while stream 9 has beats outstanding. After the reset
        stream 9 is loaded again and requested under the same tag, takes the

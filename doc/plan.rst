@@ -356,8 +356,8 @@ bits.
 
 Both layouts fill the 256 words of a bank exactly (64 streams, 2 slots, 2
 chunks per bank). At 64 bytes the key store has three macros and the block
-eight. That build is synthesized but not simulated by the testbench runs,
-and it is not signed off.
+eight. That build is synthesized and passes the testbench runs
+(``make bench-64``), but it is not signed off.
 
 Every bank is single-ported and takes one access a cycle. Tie reads come
 first, then the reads that form codewords, then key fetch writes. A window
@@ -1180,11 +1180,14 @@ compare job, 4 to the codeword write and 6 to the commit, since a waiting
 step reads word 1 every second cycle. A second window adds 2 cycles and every
 further chunk of the codeword job about 1, rounded up by the two-cycle read
 of word 1, so a 128-byte key gives C = 23 when it is decided in its first
-chunk and 27 in its last. A presorted merge of 8-byte keys at L = 20 takes 41
-cycles per record, 8.2 times the step. The bound applies to any stream that
-wins again within its round trip, so lightly interleaved runs sit between
-the two figures. The workload and presorted runs set the testbench's L2
-latency to 20 cycles.
+chunk and 27 in its last. At ``KEY_BYTES`` = 64 the single bank writes a
+window in two cycles, which the two-cycle read of word 1 also rounds up to
+2, so C is 23 for a key of one window decided in its first chunk. A
+presorted merge of 8-byte keys at L = 20 takes 41 cycles per record, 8.2
+times the step, and 43 at ``KEY_BYTES`` = 64. The bound applies to any
+stream that wins again within its round trip, so lightly interleaved runs
+sit between the two figures. The workload and presorted runs set the
+testbench's L2 latency to 20 cycles.
 
 A merge spends 67 cycles on decode and start, and one step of at least 5
 cycles per stream on the sentinels (320 cycles for 64 streams), before its

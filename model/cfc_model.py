@@ -483,16 +483,17 @@ def padded(text, length):
     return text.encode().ljust(length, b" ")
 
 
-def tie_case(chunks, partner):
+def tie_case(chunks, partner, key_bytes=128):
     decided = UNITS_PER_CHUNK * (chunks - 1) + 1
     def key(index, tag):
-        value = bytearray(128)
+        value = bytearray(key_bytes)
         value[0:4] = (0x54494530 + index + 1).to_bytes(4, "big")
         value[4 * decided:4 * decided + 4] = (0x100 + tag).to_bytes(4, "big")
         return bytes(value)
+    name = f"tie_{chunks}chunk" if key_bytes == 128 else f"tie_{chunks}chunk_{key_bytes}"
     return Case(
-        f"tie_{chunks}chunk", f"ties decided in chunk {chunks - 1}, {chunks} chunk{'s' if chunks > 1 else ''} a tie",
-        128, 160, False, LEAVES,
+        name, f"ties decided in chunk {chunks - 1}, {chunks} chunk{'s' if chunks > 1 else ''} a tie",
+        key_bytes, 160, False, LEAVES,
         {0: [key(i, 1) for i in range(3)], partner: [key(i, 2) for i in range(3)]},
         f"Only streams 0 and {partner} are loaded, so they meet at level "
         f"{partner.bit_length()}. Their keys differ first in unit {decided}, so every tie at "
@@ -527,6 +528,8 @@ CASES = [
     tie_case(2, 2),
     tie_case(3, 4),
     tie_case(4, 63),
+    tie_case(1, 4, 64),
+    tie_case(2, 63, 64),
     Case("equal_keys", "equal keys within and across streams", 8, 8, False, 4,
          {0: [padded("KEY1", 8)] * 2 + [padded("KEY2", 8)],
           1: [padded("KEY1", 8)] * 3,

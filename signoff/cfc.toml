@@ -1,9 +1,11 @@
 include = "signoff/cfc.limits.toml"
-design = "design.json"
+design = "$design"
 
 # CI places the design only, and judges the outline on that database
 [vars]
 odb = "build/cfc/6_final.odb"
+# make bench-64 names the build at KEY_BYTES = 64
+design = "design.json"
 
 [files]
 synth = "build/cfc/1_synth.v"

@@ -7,8 +7,10 @@ module cfc_tb;
   localparam int WORKLOAD_L2_LATENCY = 20;
 
   // fetch round trip of a stream that wins again, less the L2 latency, for a
-  // key of one 64-byte window decided in its first chunk
+  // key of one 64-byte window decided in its first chunk. A build with one
+  // key-store bank writes the window in two cycles, which costs two more.
   localparam int PRESORTED_FETCH_CYCLES = 21;
+  localparam int PRESORTED_ONE_BANK_CYCLES = 2;
 
   // AHB answers to a nest reset at the nominal clocks, in clk_fab cycles:
   // ERROR from ERROR_FROM cycles after rst_nest_n falls until ERROR_UNTIL
@@ -155,6 +157,7 @@ module cfc_tb;
 
   // run state
   string      test_name = "workload";
+  int         max_key_bytes = 128;
   int         seed = 1;
   longint     watchdog_cycles = 100000;
   logic [63:0] random_l2 = 64'h2;
@@ -358,7 +361,7 @@ module cfc_tb;
       m.stream_loaded[s] = 0;
       m.fetch_busy[s] = 0;
     end
-    m.cfg_key_bytes = 128;
+    m.cfg_key_bytes = max_key_bytes;
     m.cfg_stride = 128;
     m.cfg_descending = 0;
   endfunction
@@ -919,6 +922,16 @@ module cfc_tb;
     m.check_register(address, data, expected, what, ncycle);
   endtask
 
+  // CONFIG after a nest reset: KEYLEN is the build's KEY_BYTES
+  function automatic logic [31:0] config_reset();
+    return config_word(max_key_bytes, 128, 0);
+  endfunction
+
+  // a key length of the run, cut to what the build holds
+  function automatic int key_length(int wanted);
+    return wanted < max_key_bytes ? wanted : max_key_bytes;
+  endfunction
+
   task automatic configure(int key_bytes, int stride, bit descending);
     ahb_write(REG_CONFIG, config_word(key_bytes, stride, descending));
     m.cfg_key_bytes = key_bytes;
@@ -961,9 +974,9 @@ module cfc_tb;
     watchdog_cycles = 40000;
     l2_setup(WORKLOAD_L2_LATENCY, 100, 0, 0);
     sq_mode = 0;
-    $display("workload: 64 streams of 20 records, KEYLEN 70, STRIDE 96, L2 latency %0d cycles, store queue always ready",
-             WORKLOAD_L2_LATENCY);
-    configure(70, 96, 0);
+    configure(key_length(70), 96, 0);
+    $display("workload: 64 streams of 20 records, KEYLEN %0d, STRIDE 96, L2 latency %0d cycles, store queue always ready",
+             m.cfg_key_bytes, WORKLOAD_L2_LATENCY);
     m.random_streams(0, 63, 20, 34);
     load_streams(0, 63);
     merge(64, 30000);
@@ -983,14 +996,18 @@ module cfc_tb;
   // Against P, Y and C share the code (0, g+1), so the step that brings C in
   // ties with Y at the node where a and b meet and reads the chunks from unit
   // 1 to the unit where Y and C differ. Both streams end there, so the keys of
-  // the neighbouring steps are resident.
+  // the neighbouring steps are resident. Units beyond a shorter key are
+  // folded back into it.
   task automatic tie_groups();
     int pairs [16][2] = '{'{0, 1}, '{3, 2}, '{4, 6}, '{7, 5}, '{8, 12}, '{15, 11}, '{16, 24}, '{31, 23},
                           '{32, 48}, '{57, 41}, '{10, 42}, '{53, 21}, '{18, 19}, '{38, 36}, '{40, 44}, '{50, 58}};
     int differ [16] = '{3, 9, 17, 25, 1, 15, 23, 31, 7, 8, 16, 24, 0, 0, 12, 28};
+    int units;
+    units = key_units(m.cfg_key_bytes);
     for (int g = 0; g < 16; g++) begin
       int a;
       int b;
+      int u;
       key_t p;
       key_t y;
       key_t c;
@@ -1002,13 +1019,14 @@ module cfc_tb;
       if (differ[g] > 0) begin
         logic [31:0] low;
         logic [31:0] high;
+        u = 1 + (differ[g] - 1) % (units - 1);
         low = 32'(m.key_pick(1 << 30));
         high = low + 32'(1 + m.key_pick(1 << 30));
-        y = m.with_unit(y, differ[g], g % 2 == 0 ? low : high);
-        c = m.with_unit(c, differ[g], g % 2 == 0 ? high : low);
+        y = m.with_unit(y, u, g % 2 == 0 ? low : high);
+        c = m.with_unit(c, u, g % 2 == 0 ? high : low);
       end else begin
-        y = m.with_unit(y, 30, 32'h0505_0505);
-        y = m.with_unit(y, 31, random_next(random_l2));
+        y = m.with_unit(y, units - 2, 32'h0505_0505);
+        y = m.with_unit(y, units - 1, random_next(random_l2));
         c = y;
       end
       m.raw_key[a][0] = p;
@@ -1066,12 +1084,15 @@ module cfc_tb;
   endtask
 
   task automatic test_ties();
+    int chunks;
     watchdog_cycles = 50000;
     l2_setup(WORKLOAD_L2_LATENCY, 100, 0, 0);
     sq_mode = 0;
-    configure(128, 160, 0);
+    configure(key_length(128), 160, 0);
+    chunks = m.cfg_key_bytes / 32;
 
-    // isolated ties of one to four chunks at every level of the tree
+    // isolated ties of one to four chunks (two for 64-byte keys) at every
+    // level of the tree
     tie_groups();
     merge(64, 4000);
     m.measure_ties();
@@ -1084,10 +1105,10 @@ module cfc_tb;
         k = m.with_unit('0, 0, 32'h4142_4344);
         variant = m.key_pick(4);
         if (variant >= 2) begin
-          k = m.with_unit(k, 16, 32'h0000_0003);
+          k = m.with_unit(k, 4 * chunks, 32'h0000_0003);
         end
         if (variant % 2 == 1) begin
-          k = m.with_unit(k, 31, 32'(variant));
+          k = m.with_unit(k, 8 * chunks - 1, 32'(variant));
         end
         m.raw_key[s][i] = k;
       end
@@ -1101,7 +1122,7 @@ module cfc_tb;
     // each value is zero, a common bit, or that bit and one more, so that the
     // compares there see every bit; the streams sit at every level of the tree
     l2_setup(12, 70, 1, 20);
-    for (int chunk = 0; chunk < 4; chunk++) begin
+    for (int chunk = 0; chunk < chunks; chunk++) begin
       logic [31:0] common [2];
       common[0] = 32'h1 << m.key_pick(32);
       common[1] = 32'h1 << m.key_pick(32);
@@ -1129,7 +1150,7 @@ module cfc_tb;
       m.measure_ties();
     end
 
-    for (int c = 1; c <= 4; c++) begin
+    for (int c = 1; c <= chunks; c++) begin
       $display("ties: %0d isolated ties of %0d chunks measured", m.tie_samples[c], c);
       if (m.tie_samples[c] == 0) begin
         error($sformatf("no isolated tie of %0d chunks was measured", c));
@@ -1169,6 +1190,10 @@ module cfc_tb;
     $readmemh({"tests/cases/", name, ".hex"}, case_words);
     if (case_words[0] !== 32'hCFC0_0001) begin
       error($sformatf("case %s: no case file of the known format", name));
+      return;
+    end
+    if (int'(case_words[1][7:0]) > max_key_bytes) begin
+      $display("case %s: KEYLEN %0d is beyond KEY_BYTES = %0d, not run", name, case_words[1][7:0], max_key_bytes);
       return;
     end
     streams = int'(case_words[2]);
@@ -1275,6 +1300,8 @@ module cfc_tb;
     replay_case("tie_2chunk");
     replay_case("tie_3chunk");
     replay_case("tie_4chunk");
+    replay_case("tie_1chunk_64");
+    replay_case("tie_2chunk_64");
   endtask
 
   task automatic test_streams();
@@ -1331,12 +1358,12 @@ module cfc_tb;
     load(1);
     merge(2, 1000);
 
-    // every stream, full-length keys across three lines whose common
-    // prefixes end in every unit
-    configure(128, 128, 0);
+    // every stream, keys of the build's full length across two or three
+    // lines, whose common prefixes end in every unit
+    configure(key_length(128), 128, 0);
     for (int s = 0; s < 64; s++) begin
       for (int i = 0; i < 3; i++) begin
-        m.raw_key[s][i] = m.random_key(128, m.key_pick(128));
+        m.raw_key[s][i] = m.random_key(m.cfg_key_bytes, m.key_pick(m.cfg_key_bytes));
       end
       m.place_stream(s, 3);
     end
@@ -1345,6 +1372,7 @@ module cfc_tb;
   endtask
 
   task automatic test_presorted();
+    int fetch_cycles;
     watchdog_cycles = 50000;
     l2_setup(WORKLOAD_L2_LATENCY, 100, 0, 0);
     sq_mode = 0;
@@ -1361,9 +1389,10 @@ module cfc_tb;
       real per_record;
       per_record = real'(m.out_cycle[m.out_count-1] - m.out_cycle[0]) / real'(m.out_count - 1);
       print_figure("presorted_cycles_per_record", per_record, 0);
-      if (per_record > real'(l2_latency + PRESORTED_FETCH_CYCLES)) begin
+      fetch_cycles = PRESORTED_FETCH_CYCLES + (max_key_bytes > 64 ? 0 : PRESORTED_ONE_BANK_CYCLES);
+      if (per_record > real'(l2_latency + fetch_cycles)) begin
         error($sformatf("presorted merge took %0.2f cycles a record, beyond L + C = %0d", per_record,
-                        l2_latency + PRESORTED_FETCH_CYCLES));
+                        l2_latency + fetch_cycles));
       end
     end
 
@@ -1602,11 +1631,11 @@ module cfc_tb;
   // codeword job of the next merge.
   task automatic inject_tie_read();
     logic [31:0] value;
-    configure(128, 128, 0);
+    configure(key_length(128), 128, 0);
     for (int s = 0; s < 32; s++) begin
       key_t k;
       k = m.with_unit('0, 0, 32'(s % 16 == 0 ? 5 : 6 + s));
-      k = m.with_unit(k, 20, 32'(s == 0 ? 1 : 2));
+      k = m.with_unit(k, m.cfg_key_bytes * 5 / 32, 32'(s == 0 ? 1 : 2));
       m.raw_key[s][0] = k;
       m.place_stream(s, 1);
     end
@@ -2026,7 +2055,7 @@ module cfc_tb;
     k = 0;
     for (int lead = earliest; lead <= 6 * spread; lead += step) begin
       if (k % 2 == 0) begin
-        crossing_case(REG_CONFIG, config_word(1 + k % 128, 1 + k, k % 4 == 0), CONFIG_RESET, lead, -1);
+        crossing_case(REG_CONFIG, config_word(1 + k % max_key_bytes, 1 + k, k % 4 == 0), config_reset(), lead, -1);
       end else begin
         crossing_case(REG_ERRINJ, 32'(INJ_RESERVED), 32'h0, lead, -1);
       end
@@ -2034,11 +2063,12 @@ module cfc_tb;
     end
     for (int lead = 0; lead <= 5 * spread; lead += step) begin
       for (int fab_lead = 0; fab_lead < 5; fab_lead++) begin
-        crossing_case(REG_CONFIG, config_word(3 + k % 120, 7 + k, k % 2), CONFIG_RESET, lead, fab_lead);
+        crossing_case(REG_CONFIG, config_word(3 + k % (max_key_bytes - 8), 7 + k, k % 2), config_reset(), lead,
+                      fab_lead);
         k++;
       end
     end
-    m.cfg_key_bytes = 128;
+    m.cfg_key_bytes = max_key_bytes;
     m.cfg_stride = 128;
     m.cfg_descending = 0;
   endtask
@@ -2085,7 +2115,7 @@ module cfc_tb;
 
     // stream 9 loaded again with other keys in the first cycle after the reset
     for (int i = 0; i < 16; i++) begin
-      m.raw_key[9][i] = m.random_key(128, 0);
+      m.raw_key[9][i] = m.random_key(max_key_bytes, 0);
     end
     m.place_stream(9, 16);
     fork
@@ -2100,7 +2130,7 @@ module cfc_tb;
       end
     join
     wait_nest_served();
-    ahb_check(REG_CONFIG, CONFIG_RESET, "CONFIG after a nest reset");
+    ahb_check(REG_CONFIG, config_reset(), "CONFIG after a nest reset");
     ahb_check(REG_ERRLOG, 32'h0, "ERRLOG after a nest reset");
     ahb_check(REG_ERRCOUNT, 32'h0, "ERRCOUNT after a nest reset");
     ahb_check(REG_ERRINJ, 32'h0, "ERRINJ after a nest reset");
@@ -2672,7 +2702,7 @@ module cfc_tb;
 
     // reset values
     ahb_check(REG_ID, ID_VALUE, "ID");
-    ahb_check(REG_CONFIG, CONFIG_RESET, "CONFIG reset value");
+    ahb_check(REG_CONFIG, config_reset(), "CONFIG reset value");
     ahb_check(REG_STATUS, 32'h0, "STATUS reset value");
     ahb_check(REG_ERRLOG, 32'h0, "ERRLOG reset value");
     ahb_check(REG_ERRCOUNT, 32'h0, "ERRCOUNT reset value");
@@ -2681,13 +2711,13 @@ module cfc_tb;
     // CONFIG limits
     ahb_write(REG_CONFIG, config_word(1, 1, 1));
     ahb_check(REG_CONFIG, config_word(1, 1, 1), "CONFIG smallest values");
-    ahb_write(REG_CONFIG, config_word(128, 65535, 0));
-    ahb_check(REG_CONFIG, config_word(128, 65535, 0), "CONFIG largest values");
+    ahb_write(REG_CONFIG, config_word(max_key_bytes, 65535, 0));
+    ahb_check(REG_CONFIG, config_word(max_key_bytes, 65535, 0), "CONFIG largest values");
     ahb_write(REG_CONFIG, config_word(0, 64, 0), AHB_ERROR);
-    ahb_write(REG_CONFIG, config_word(129, 64, 0), AHB_ERROR);
+    ahb_write(REG_CONFIG, config_word(max_key_bytes + 1, 64, 0), AHB_ERROR);
     ahb_write(REG_CONFIG, config_word(255, 64, 1), AHB_ERROR);
     ahb_write(REG_CONFIG, config_word(64, 0, 1), AHB_ERROR);
-    ahb_check(REG_CONFIG, config_word(128, 65535, 0), "CONFIG after rejected writes");
+    ahb_check(REG_CONFIG, config_word(max_key_bytes, 65535, 0), "CONFIG after rejected writes");
     ahb_write(REG_CONFIG, 32'hFE00_0000 | config_word(36, 300, 1));
     ahb_check(REG_CONFIG, config_word(36, 300, 1), "CONFIG with unnamed bits written");
 
@@ -2781,10 +2811,14 @@ module cfc_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("key_bytes=%d", max_key_bytes)) begin
+      max_key_bytes = 128;
+    end
     random_l2 = 64'hC2B2_AE3D_27D4_EB4F ^ 64'(seed);
     random_sq = 64'h1656_67B1_9E37_79F9 ^ 64'(seed);
     m = new(seed);
     m.test_name = test_name;
+    m.cfg_key_bytes = max_key_bytes;
     power_on_reset();
     case (test_name)
       "workload":       test_workload();

@@ -28,7 +28,6 @@ package cfc_tb_pkg;
   localparam logic [11:0] REG_ERRINJ   = 12'h014;
 
   localparam logic [31:0] ID_VALUE     = 32'h0CFC_0100;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_8080;
 
   // AHB access results
   localparam int AHB_OKAY      = 0;

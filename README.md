@@ -116,7 +116,12 @@ Other open items:
   FIFO errors (model/README.rst).
 - the limits add each fakeram's macro power to its Liberty power, about
   twice the macro power of the specification; IR drop passes with it.
-- the KEY_BYTES = 64 build is synthesized (31,415 cells) but not simulated.
+- the KEY_BYTES = 64 build (8 macros) synthesizes to 31,408 cells, against
+  33,144 at 128 from the same RTL. It passes every testbench run (`make
+  bench-64`), with 98.8% of lines and 98.5% of branches covered and 29 of 30
+  and 20 of 20 mutants caught. The survivor is the fifo_empty read-ahead
+  mutant, which `make formal` proves harmless at 128. The build has had no
+  gate-level simulation or layout.
 
 ## Use
 
@@ -136,6 +141,7 @@ project's sign-off.
 | `make reports` | own reports on the final database: stepping B exposure, utilization over the L, SLVT share, clock skew and insertion, the worst 50 setup paths (`make reports-case` must see each fail on a bad input) |
 | `make views` | hand-off views, one session for each corner |
 | `make synth-64` | synthesis at KEY_BYTES = 64 into build/cfc64/, outside the signed-off build |
+| `make bench-64` | every testbench run at KEY_BYTES = 64 through `signoff`'s design and bench checks, on a copy of the top with that default (build/cfc64/bench/), outside the signed-off build |
 | `make formal` | unbounded proof that the surviving read-ahead mutant of fifo_empty changes no output (`make formal-case` must see it fail on an observable mutant) |
 | `make model` | both Murphi models (outside CI) |
 | `signoff run signoff/cfc.toml` | the whole sign-off (needs the routed design); misses stand in signoff/pending |
