@@ -188,7 +188,10 @@ set setup_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 300
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_utilization 80
+# Legalization and the reroute took up to 14 ps of hold from paths repaired
+# to 10 ps in run 7, so hold is repaired to 15 ps, the base margin that
+# stepping B needs as well.
+repair_timing -hold -hold_margin 15 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 100
 
