@@ -4,6 +4,7 @@ THREADS   ?= 4
 BUILD     ?= build/$(DESIGN)
 RTL       ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 FLOORPLAN ?= flow/floorplan.tcl
 
 export FLOW_HOME ?= /opt/orfs/flow

@@ -5,7 +5,6 @@
 REPORTS    := $(BUILD)/reports
 FINAL_ODB  ?= $(BUILD)/6_final.odb
 FINAL_SPEF ?= $(BUILD)/6_final.spef
-SHIFT_SDC  ?= constraints/shift.sdc
 B_MODES    ?= func shift
 
 define have_inputs

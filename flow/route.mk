@@ -1,4 +1,4 @@
-.PHONY: route eco final views
+.PHONY: route eco final views views-check views-check-case pin-table
 
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
@@ -46,19 +46,62 @@ $(BUILD)/gds.stamp: $(BUILD)/6_final.def flow/gds.py FORCE
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	$(call run,klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(@D)/6_final.def -rd out_file=$@,6_final_gds)
 
-# hand-off views, one session for each corner
-VIEWS := $(BUILD)/views
+# hand-off views
+# The views SDC is the functional one without port drivers, which the timing
+# model would count into its arcs.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+SDC_func     := $(FUNC_SDC)
+SDC_shift    := $(SHIFT_SDC)
 
-$(VIEWS)/views.stamp: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) FORCE
-	$(call stamp,)
+$(VIEWS)/views.stamp: $(BUILD)/6_final.odb flow/views.tcl flow/views_sdc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(FUNC_SDC) $(SHIFT_SDC))
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/views.stamp
-	$(call run,env CORNER=$* VIEWS_DIR=$(@D) ODB_IN=$(BUILD)/6_final.odb SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/views.tcl,views_$*)
+$(VIEWS)/$(DESIGN)_views.sdc: $(VIEWS)/views.stamp
+	sed '/^set_driving_cell /d' $(FUNC_SDC) > $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_tt.lib ;
+# one session for each corner
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN)_views.sdc
+	$(call run,env CORNER=$* VIEWS_DIR=$(@D) ODB_IN=$(BUILD)/6_final.odb VIEWS_SDC=$(VIEWS)/$(DESIGN)_views.sdc $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_tt.lib ;
+
+# one session for each mode
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN)_ss.spef
+	$(call run,env ODB_IN=$(BUILD)/6_final.odb SPEF_IN=$(VIEWS)/$(DESIGN)_ss.spef SDC_FILE=$(SDC_$*) SDC_OUT=$@ $(OPENROAD) flow/views_sdc.tcl,views_sdc_$*)
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_views.sdc \
+  $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v
+
+# The checks read the views as they stand and never start the flow, so a
+# missing view fails them.
+VIEWS_CHECK := python3 scripts/check_views.py --views $(VIEWS) --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds \
+  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(SDC_$(mode)))
+
+views-check:
+	@mkdir -p $(VIEWS)
+	$(VIEWS_CHECK) | tee $(VIEWS)/check.log
+
+# every check must fail on its own bad input, and the pin table on a moved pin
+views-check-case:
+	@mkdir -p $(VIEWS)
+	$(VIEWS_CHECK) --cases tests/cases/views_cases.txt --scratch $(VIEWS)/cases | tee $(VIEWS)/cases.log
+	! python3 scripts/pin_table.py --lef $(VIEWS)/cases/lef_pin_layer/$(DESIGN).lef --def $(BUILD)/6_final.def \
+	  --out $(VIEWS)/cases/pins.rst > $(VIEWS)/cases/pins.log 2>&1
+	grep -q 'pin_table: FAIL pin iss_valid' $(VIEWS)/cases/pins.log
+
+# ports by edge and layer for the integration notes
+PIN_TABLE ?= doc/integration_pins.inc
+
+pin-table:
+	python3 scripts/pin_table.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/6_final.def --out $(PIN_TABLE)

@@ -12,32 +12,25 @@ foreach lib [string map [list _SS_ _[string toupper $corner]_] $ss_libs] {
 read_db $::env(ODB_IN)
 
 # parasitics
+# The platform's extraction rules hold a single process corner, so every
+# corner gets the same nominal parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
 # constraints without the port drivers
-# The timing model would add the driving cell of the clock port to every
-# arc, so the views are written from the constraints without it.
-set channel [open $::env(SDC_FILE) r]
-set constraints [read $channel]
-close $channel
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set sdc $views/${design}_$corner.sdc.in
-set channel [open $sdc w]
-puts $channel $constraints
-close $channel
+# write_timing_model adds a port's driving cell to every arc from it, the
+# clock ports' to every arc of the block, and the parent times its own
+# drivers, so the views SDC has none.
 set ::clock_tree_built 1
-read_sdc $sdc
-file delete $sdc
+read_sdc $::env(VIEWS_SDC)
 
-# abstract and constraints
-# Neither depends on the corner, so they are written with the typical one.
+# abstract
+# It does not depend on the corner, so it is written with the typical one.
 # The abstract blocks its whole bounding box, so its obstructions are cut
 # back to the L to leave the notch free for the L2 controller.
 if {$corner eq "tt"} {
-  write_sdc -no_timestamp $views/$design.sdc
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,5 +58,32 @@ if {$corner eq "tt"} {
 }
 
 # timing model
+set library $views/${design}_$corner.lib
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $library
+
+# supply pins
+# The model lists the supply ports as plain inputs, so they become pg_pins
+# on the library's nominal voltage.
+set channel [open $library r]
+set model [read $channel]
+close $channel
+regexp {nom_voltage +: ([0-9.]+);} $model -> voltage
+set maps {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  switch [$bterm getSigType] {
+    POWER { set type primary_power; set level $voltage }
+    GROUND { set type primary_ground; set level 0 }
+    default { continue }
+  }
+  append maps "  voltage_map ($name, $level);\n"
+  set pin "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : $name;\n    }"
+  if {![regsub "pin\\(\"$name\"\\) \{\n\[^\}\]*\}" $model $pin model]} {
+    utl::error FLW 80 "supply pin $name not found in $library"
+  }
+}
+regsub {(\n *nom_voltage +: [0-9.]+;\n)} $model "\\1$maps" model
+set channel [open $library w]
+puts -nonewline $channel $model
+close $channel

@@ -1,0 +1,383 @@
+cfc integration notes
+=====================
+
+The cfc block is delivered to chip integration as a hard macro with an
+L-shaped outline, and each of the processor's eight cores carries one. It
+comes in two revisions. Stepping A is the base layout. Stepping B is an ECO
+on that layout with tighter hold and transition limits, and keeps the RTL,
+the clock tree, the macros, the flops and the pins of stepping A. The ports
+and registers are specified in the interface specification, and the design
+in the block specification.
+
+Unless a figure names another run, it comes from run 7_route, which has not
+been through sign-off, so every figure here will change with the signed-off
+run.
+
+Views
+-----
+
+``make views`` writes the views of one revision into ``BUILD/views``. The
+default build is stepping A (``BUILD=build/cfc``). Stepping B is written with
+``make views BUILD=build/cfc_b FUNC_SDC=constraints/func_b.sdc
+SHIFT_SDC=constraints/shift_b.sdc``, and ``make views-check`` with the same
+variables checks either set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``cfc.gds``
+     - Layout. The 11 SRAM cells are empty, since the kit's fakerams have no
+       layout.
+   * - ``cfc.lef``
+     - Abstract with the pins and with obstructions on every layer over the
+       L. ``SIZE`` is the bounding box, and the notch has no obstruction.
+   * - ``cfc_ss.lib``, ``cfc_tt.lib``, ``cfc_ff.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C), TT
+       (0.7 V, 25 C) and FF (0.77 V, 0 C), in ps and fF. VDD and VSS are
+       pg_pins.
+   * - ``cfc_ss.spef``, ``cfc_tt.spef``, ``cfc_ff.spef``
+     - Parasitics of the routed block.
+   * - ``cfc_func.sdc``, ``cfc_shift.sdc``
+     - The block's constraints of each mode as the timer read them, port
+       drivers and loads included, in ps and fF.
+   * - ``cfc_views.sdc``
+     - The functional constraints that the timing models were written from,
+       which are ``cfc_func.sdc`` without the port drivers.
+   * - ``cfc.v``
+     - Netlist without supply ports, tap and filler cells.
+
+Each timing model is written in a session with only its own corner's
+libraries, because a session with several corners gives every model the slow
+corner's clock-to-output. The models carry no port drivers, because the
+timer counts a port's driving cell into every arc that starts at the port,
+and the clock port's into every arc of the block. On run 7 at SS, the
+BUFx4_ASAP7_75t_R on the clock ports added 12 to 29 ps to every clock
+insertion, clock-to-output and hold arc, and those on the data inputs took a
+further 5 to 22 ps off the hold arcs. The parent times its own drivers into
+the pin capacitances of the models.
+
+The arcs are nominal. The models carry no on-chip variation, so the parent
+derates the block as one cell. Only the functional mode is modelled, with
+``scan_en`` at 0, and shift mode is timed from ``cfc_shift.sdc`` on the
+netlist and parasitics.
+
+The kit's extraction rules hold a single process corner, so the three SPEF
+files hold the same nominal parasitics, and no corner has its maximum or
+minimum RC.
+
+Outline and pins
+----------------
+
+The bounding box is 218.16 x 136.08 um. The notch for the core's L2
+controller takes its northeast corner, 75.60 x 54.00 um from
+(142.56, 82.08) um. The abstract obstructs M1 to M9 over the L and leaves the
+notch free on every layer. A placer that blocks a macro's whole ``SIZE``
+leaves the notch empty, so the parent must allow its own cells there.
+Signals of the block route on M1 to M7, and M8 and M9 carry only its grid.
+
+The table below is generated from the abstract and the DEF of run 7 by
+``make pin-table`` (``scripts/pin_table.py``), which fails if the two
+disagree. Positions are the pins' lower edges, in um from the south-west
+corner of the bounding box, along y on the west edges and along x on the
+south edges. Every signal pin is 0.192 um deep.
+
+.. include:: integration_pins.inc
+
+Clocks
+------
+
+The two clocks are asynchronous to each other, and every crossing between
+them goes through the block's own synchronizers. ``clk_fab`` must not run
+slower than the interface specification (Resets) allows. Each clock drives its
+own tree from its port. The SRAMs' clock pins sit on an early branch of the
+``clk_nest`` tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 18 14 28
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty (setup, hold)
+     - Pin capacitance at SS
+     - Insertion at SS, TT, FF (earliest to latest register)
+   * - ``clk_nest``
+     - 1,111 ps (900 MHz)
+     - 10 ns
+     - 30 ps, 5 ps (stepping B 10 ps)
+     - 8.97 fF
+     - 204 to 367 ps, 157 to 280 ps, 129 to 231 ps
+   * - ``clk_fab``
+     - 3,333 ps (300 MHz)
+     - 10 ns
+     - 100 ps, 5 ps (stepping B 10 ps)
+     - 3.36 fF
+     - 113 to 123 ps, 84 to 91 ps, 67 to 73 ps
+
+The insertion is the models' ``min_clock_tree_path`` and
+``max_clock_tree_path``. The port budgets below count from the mean clock
+arrival at the block's registers, so they hold when the parent clocks its
+registers on these interfaces at that arrival, one insertion delay after the
+edge at the block's clock pin.
+
+Resets
+------
+
+``rst_nest_n`` and ``rst_fab_n`` are active low. Each is asserted
+asynchronously and released through a synchronizer of its own domain, and
+each needs its clock running while it is low. The parent brings the block up
+as follows.
+
+#. Start both clocks.
+#. Hold both resets low for at least the minimum width of each, as given in
+   the interface specification (Resets).
+#. Release them in either order.
+#. Send the first operation once ``iss_ready`` is 1, and start the first AHB
+   transfer once ``ahb_hready`` is 1. A register access ends with ERROR until
+   the nest domain has left reset and the crossing is idle again.
+
+Either reset may later be asserted alone, or both together in any order. The
+parent must keep these rules of the interface specification.
+
+* After ``rst_nest_n`` falls, the L2 delivers no beat of a request that it
+  took before ``rst_nest_n`` rises again.
+* ``rst_fab_n`` also resets the AHB master, which drives ``ahb_htrans`` IDLE
+  while ``rst_fab_n`` is low.
+
+Both reset inputs are timed to their own clock, release included, with the
+budgets of the table under Port timing.
+
+Power
+-----
+
+VDD and VSS are the block's only supplies. Their pins are the M9 straps of
+the table above, 1.6 um wide, ten of each net, every 21.6 um, with VSS and
+VDD 10.8 um apart. The straps east of x = 142.56 um end below the notch.
+The parent's M9 grid must meet them at the same pitch and offset, or stop at
+the block's edge, since the abstract obstructs M8 and M9 elsewhere over the
+L.
+
+The block's share of static IR drop is 3% of the supply per rail (19 mV at
+0.63 V), from its M9 pins to its cells. The drop of the parent's grid up to
+those pins adds to it, so the parent holds its own grid to the chip's limit
+less this 3%. The block is analysed with the power of the testbench's
+workload and 3 mW for each 256x128 SRAM and 1.5 mW for each other SRAM on
+top of their Liberty power, so the figures are estimates (see Estimates).
+Run 5_route read 1.49% on VDD and 1.57% on VSS at sign-off, with 62.6 mW on
+the workload, 51.2 mW of it in the SRAMs. Run 7 has not been analysed for IR
+drop or power.
+
+Port timing
+-----------
+
+Each interface leaves the parent the external delay below, counted from the
+mean clock arrival at the block's registers, with the block's inputs driven
+by a BUFx4_ASAP7_75t_R and 5 fF on each of its outputs. Every output comes
+from a flop, and every input goes into a register before any logic that is
+not part of a handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Ports
+     - Clock
+     - Functional mode, input and output delay
+     - Shift mode, input and output delay
+   * - L2 (``l2_``)
+     - ``clk_nest``
+     - 400 ps
+     - 3 ns
+   * - Core issue (``iss_``)
+     - ``clk_nest``
+     - 550 ps
+     - 3 ns
+   * - Store queue (``sq_``)
+     - ``clk_nest``
+     - 500 ps
+     - 3 ns
+   * - AHB-Lite (``ahb_``)
+     - ``clk_fab``
+     - 1.3 ns
+     - 3 ns
+   * - ``rst_nest_n``, ``scan_en``, scan chains 0 to 10
+     - ``clk_nest``
+     - 333 ps (30% of the period)
+     - 3 ns
+   * - ``rst_fab_n``, scan chain 11
+     - ``clk_fab``
+     - 1 ns (30% of the period)
+     - 3 ns
+
+The timing models give the arcs below, the worst of each interface, counted
+from the clock edge at the block's clock pin, so they include the insertion.
+Clock-to-output is read at 5.76 fF, the table point nearest the 5 fF load.
+The 49 outputs that are constant by design (``sq_data[127:88]``,
+``sq_par[15:11]`` and ``ahb_hrdata[31:28]``) have no arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 15 15 15 14 15
+
+   * - Ports
+     - Clock to output, SS
+     - Clock to output, FF
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - L2
+     - 492 ps
+     - 285 ps
+     - 80 ps
+     - 257 ps
+     - 167 ps
+   * - Core issue
+     - 484 ps
+     - 280 ps
+     - 34 ps
+     - 226 ps
+     - 149 ps
+   * - Store queue
+     - 520 ps
+     - 287 ps
+     - 16 ps
+     - 220 ps
+     - 145 ps
+   * - AHB-Lite
+     - 289 ps
+     - 159 ps
+     - 366 ps
+     - 53 ps
+     - 41 ps
+   * - ``rst_nest_n``
+     -
+     -
+     - -188 ps
+     - 209 ps
+     - 139 ps
+   * - ``rst_fab_n``
+     -
+     -
+     - -45 ps
+     - 59 ps
+     - 44 ps
+   * - Scan chains 0 to 10
+     - 579 ps
+     - 346 ps
+     - -127 ps
+     - 253 ps
+     - 160 ps
+   * - Scan chain 11
+     - 262 ps
+     - 142 ps
+     - -20 ps
+     - 50 ps
+     - 40 ps
+
+``make views-check`` prints these figures for every corner. Inside the block,
+the final stage of run 7 read +7.8 ps of setup slack at SS and -2.1 ps of hold
+slack at FF on ``clk_nest`` (TNS -2.8 ps), with a worst data slew
+of 146 ps, on the flow's own extraction. The slacks are estimates (see
+Estimates).
+
+Scan
+----
+
+The block has 12 scan chains, each within one clock domain, from
+``scan_in[i]`` to ``scan_out[i]``. Shift mode holds ``scan_en`` at 1, which
+also opens every clock gate, and runs both clocks at 100 MHz. A capture cycle
+is a functional cycle with ``scan_en`` at 0. The scan flops have only an
+inverting output, so a chain of an odd number of flops shifts out the
+complement of what was shifted in. The 14 synchronizer flops are not
+scanned. The counts below are those of ``make scan-flush`` on the netlist of
+run 7, which shifted a pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Scan flops
+     - Shifted out
+   * - 0 and 5
+     - ``clk_nest``
+     - 519 each
+     - inverted
+   * - 1 to 4, 6 to 10
+     - ``clk_nest``
+     - 520 each
+     - as shifted in
+   * - 11
+     - ``clk_fab``
+     - 71
+     - inverted
+
+Steppings
+---------
+
+Stepping B differs from stepping A in its limits and in the ECO that meets
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Stepping A
+     - Stepping B
+   * - Hold uncertainty, both clocks and modes
+     - 5 ps
+     - 10 ps
+   * - Maximum transition on data nets
+     - 150 ps
+     - 100 ps
+   * - Constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
+   * - Limits
+     - ``signoff/cfc.limits.toml``
+     - ``signoff/cfc_b.limits.toml``
+   * - Build folder
+     - ``build/cfc``
+     - ``build/cfc_b``
+   * - Layout, netlist, SPEF and timing models
+     - base
+     - base with added and resized buffers and cells
+   * - RTL, clock tree, SRAMs, flops, pins, abstract and scan chains
+     - base
+     - unchanged
+
+Every other limit, clock and budget is the same in both steppings. The views
+of stepping B have not been built yet.
+
+Estimates
+---------
+
+The kit's SRAMs (fakerams) have a typical timing view only and an abstract
+without layout. The figures below rest on them and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - What rests on the SRAMs
+   * - Setup and hold slack inside the block at every corner
+     - The SRAMs' typical timing, derated by 10% at every corner.
+   * - ``clk_nest`` insertion at every corner
+     - The earliest clock pins are the SRAMs', and their load comes from
+       their typical view.
+   * - Power and IR drop
+     - The SRAMs' typical power plus the macro powers of the limits.
+   * - The layout (``cfc.gds``)
+     - The SRAM cells are empty, so DRC and LVS inside them, and the
+       abstract's obstructions over them, rest on their LEF.
+
+No port arc of the timing models passes through an SRAM, so the
+clock-to-output, setup and hold figures above do not rest on the typical
+view.

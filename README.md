@@ -25,7 +25,8 @@ slew of 146 ps on the flow's own extraction. It has not been through
 sign-off, so the design is not signed off.
 
 The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst, and the review of the plan is doc/design_review.rst.
+doc/interface.rst, the review of the plan is doc/design_review.rst, and the
+notes for chip integration are doc/integration.rst.
 
 ## Targets and results
 
@@ -139,7 +140,9 @@ project's sign-off.
 | `make final` | clock trees, routing, the routed-database repair and threshold swaps, fill, final database, DEF, netlist and GDS |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist (own check; `make scan-flush-case` must see it fail on broken chains) |
 | `make reports` | own reports on the final database: stepping B exposure, utilization over the L, SLVT share, clock skew and insertion, the worst 50 setup paths (`make reports-case` must see each fail on a bad input) |
-| `make views` | hand-off views, one session for each corner |
+| `make views` | hand-off views in build/cfc/views: GDS, abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of each mode, the SDC the Liberty is written from, netlist; `BUILD`, `FUNC_SDC` and `SHIFT_SDC` select stepping B |
+| `make views-check` | own check of the views: files, Liberty read by OpenSTA, clock-to-output and insertion falling from SS to FF, supply pg_pins, one pin list in every view, abstract pins equal to the DEF's, the notch free, SDCs by mode, SPEF and GDS; prints the port arcs by interface (`make views-check-case` must see each check fail on its own bad input) |
+| `make pin-table` | writes the pins by edge and layer of doc/integration.rst from the abstract and the DEF |
 | `make synth-64` | synthesis at KEY_BYTES = 64 into build/cfc64/, outside the signed-off build |
 | `make bench-64` | every testbench run at KEY_BYTES = 64 through `signoff`'s design and bench checks, on a copy of the top with that default (build/cfc64/bench/), outside the signed-off build |
 | `make formal` | unbounded proof that the surviving read-ahead mutant of fifo_empty changes no output (`make formal-case` must see it fail on an observable mutant) |
