@@ -115,8 +115,9 @@ report_tns -max -digits 1
 # The same swap the other way mends hold misses that the reroute of the
 # repair leaves (-3.7 ps at FF in run 7): data cells of paths under the hold
 # margin take one flavour slower, SLVT to LVT and LVT to RVT, where their
-# setup slack keeps the setup floor.
-set hold_margin 2.0
+# setup slack keeps the setup floor. The final stage read hold 1 ps lower
+# than this stage on run 7, so the margin is 5 ps.
+set hold_margin 5.0
 set setup_floor 25.0
 set slower {SL L L R}
 proc path_outputs {ends} {
