@@ -65,7 +65,7 @@ fakerams they address. They have not been moved.
    * - final
      - 3 min
      - +7.8 ps
-     - -1.1 ps
+     - -2.1 ps at FF (TNS -2.8 ps)
      - worst data slew 146.0 ps (limit 150), 13,875 um2 design area
 
 .. code-block:: text
@@ -76,6 +76,14 @@ fakerams they address. They have not been moved.
    [INFO FLW-0072] slews: 1 drivers of pins over 145 ps one flavour faster
    worst slack max 7.8
    worst slack min -1.1
+
+The final stage's own report (6_final.rpt) reads hold at FF 1 ps lower
+than the threshold stage, -2.1 ps with a TNS of -2.8 ps. A separate timing
+session on the final database and its SPEF reads -1.1 ps, on an input path
+from ``l2_rsp_data[242]`` through three RVT hold buffers to
+``u_key_fetch.in_data[242]_reg``. Such a path has no cell that a slower
+threshold can serve, and the routed-database repair had taken it to +10 ps
+before legalization and the reroute.
 
 The M4 marker of runs 4 and 5 is gone from the router's own check, with the
 parity fakerams split by 0.24 um. Sign-off's routing check has not read it.

@@ -178,3 +178,39 @@ without taps. The record of each run is in the file of its name.
      - 49% (OpenROAD's design area over the core)
      - not counted at this stage
      - not counted at this stage
+   * - 7_route
+     - 03e563a
+     - clock stage
+     - -3.8
+     - -3.8
+     - +7.8 ps
+     - not routed
+     - not routed
+     - 13,705 (OpenROAD's design area)
+     - 49% (OpenROAD's design area over the core)
+     - 43,804
+     - 4.0%
+   * - 7_route
+     - 03e563a
+     - global route
+     - -13.0
+     - -43.1
+     - -7.5 ps at FF
+     - 0
+     - not routed
+     - not kept
+     - not kept
+     - not counted at this stage
+     - not counted at this stage
+   * - 7_route
+     - 8a94253
+     - final, after the routed-database repair and threshold swaps (flow's extraction, not signed off)
+     - +7.8
+     - 0
+     - -2.1 ps at FF (TNS -2.8 ps)
+     - 0
+     - 0, detailed route
+     - 13,875 (OpenROAD's design area)
+     - 49% (OpenROAD's design area over the core)
+     - 45,894
+     - 4.3%
