@@ -15,6 +15,7 @@ source flow/wire_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set stem [file rootname $::env(ODB_OUT)]
+set touched {}
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -96,6 +97,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   dict for {inst twin} $swaps {
     $inst swapMaster $twin
+    dict set touched [$inst getName] 1
   }
   # a swap drops the estimate of the cell's nets, so the unchanged wires are read again
   foreach corner {ss ff} {
@@ -163,6 +165,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   dict for {inst twin} $swaps {
     $inst swapMaster $twin
+    dict set touched [$inst getName] 1
   }
   foreach corner {ss ff} {
     read_spef -corner $corner ${stem}_before.spef
@@ -206,6 +209,7 @@ foreach line [split $report "\n"] {
 }
 dict for {inst twin} $swaps {
   $inst swapMaster $twin
+  dict set touched [$inst getName] 1
 }
 foreach corner {ss ff} {
   read_spef -corner $corner ${stem}_before.spef
@@ -218,4 +222,13 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -violators
 
-write_db $::env(ODB_OUT)
+# swaps for the routed database
+# Extraction dropped the router's patches from this session's database, so
+# only the list of new masters is written, and flow/eco_vt_apply.tcl swaps
+# them on the untouched routed database.
+set channel [open $::env(SWAPS) w]
+dict for {name flag} $touched {
+  puts $channel "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $channel
+utl::info FLW 73 "[dict size $touched] cells in the swap list"

@@ -26,11 +26,14 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	$(call run,env ODB_IN=$(@D)/5_2_route.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ $(OPENROAD) flow/eco.tcl,5_3_eco)
 
 # faster thresholds on what still fails, with no change to the wires
-$(BUILD)/eco_vt.stamp: $(BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/settings.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
+# The swaps are chosen on extracted parasitics and applied in a session of
+# their own, since extraction drops the router's patches.
+$(BUILD)/eco_vt.stamp: $(BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/settings.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
 	$(call stamp,)
 
 $(BUILD)/5_4_vt.odb: $(BUILD)/eco_vt.stamp
-	$(call run,env ODB_IN=$(@D)/5_3_eco.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ $(OPENROAD) flow/eco_vt.tcl,5_4_vt)
+	$(call run,env ODB_IN=$(@D)/5_3_eco.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ SWAPS=$(@D)/5_4_vt.swaps $(OPENROAD) flow/eco_vt.tcl,5_4_vt)
+	$(call run,env ODB_IN=$(@D)/5_3_eco.odb ODB_OUT=$@ SWAPS=$(@D)/5_4_vt.swaps $(OPENROAD) flow/eco_vt_apply.tcl,5_4_vt_apply)
 
 # fill, final checks, database, DEF and netlist
 $(BUILD)/final.stamp: $(BUILD)/5_4_vt.odb flow/final.tcl flow/settings.tcl $(FUNC_SDC) FORCE
