@@ -83,7 +83,7 @@ $(BUILD)/3_3_place.odb: $(BUILD)/place.stamp
 
 # later stages
 -include flow/cts.mk flow/route.mk flow/reports.mk
-include flow/scan.mk
+include flow/scan.mk eco/eco.mk
 
 # own checks
 check-floorplan: $(BUILD)/3_2_gplace.odb
@@ -146,6 +146,6 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) build/$(DESIGN)64
+	rm -rf $(BUILD) $(BUILD_B) build/$(DESIGN)64
 
 FORCE:

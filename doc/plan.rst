@@ -695,6 +695,13 @@ view only, so timing through them is derated by 10% and every figure that
 rests on them is an estimate. Maximum transition is 150 ps, and SLVT cells
 are at most 25% of all cells.
 
+Stepping B has constraints of its own for each mode, ``constraints/func_b.sdc``
+and ``constraints/shift_b.sdc``. Each reads the constraints of its mode above
+and raises hold uncertainty to 10 ps on both clocks and lowers maximum
+transition to 100 ps. The transition limit is set on the whole design, so
+that sign-off judges data nets at 100 ps, while clock pins keep their tighter
+limit of 60 ps at TT.
+
 Clock gates (``cfc_clock_gate``, an ICGx2_ASAP7_75t_R) sit on register groups
 that share an enable and load rarely: the key fetch beat registers, the tree
 levels, the journal, the output read-ahead register and the AHB registers.
@@ -1296,6 +1303,31 @@ is therefore repaired toward 100 ps on data nets and a hold margin of 10 ps
 plus about 5 ps, its macro clock branch is sized for 60 ps of hold at FF, and
 every macro input is driven by a BUFx2 or stronger cell near the pin. The
 signed-off constraints of the base state stepping A's limits.
+
+The ECO (``make stepping-b``, scripts in ``eco/``) starts from the base's
+final database and writes stepping B into ``build/cfc_b/``. It removes the
+fill and takes the timing of the base from its extracted parasitics. Data
+nets with a pin over 95 ps at SS first have their driver sized up, or taken
+one threshold flavour faster where no larger size fits, in up to four passes.
+A net that sizing cannot mend, because its driver is a flop, a macro, a port
+or a cell at its largest size, gets a BUFx4f beside the driver. Hold is then
+repaired with the 10 ps uncertainty and a 5 ps margin, with ``scan_en`` left
+free so that shift paths are mended too, and setup is repaired only if it
+fails, by sizing and buffering. Flops, clock gates, macros and every cell on a
+clock net keep their master, and a repair that resizes one is undone. Only
+new and resized cells are legalized, with every other cell locked. All
+wires are then routed again from the guides, because on run 7's base the
+router found markers on the wires it kept. That base had lost the router's
+patches in the threshold stage, and keeping the wires has not been tried on a
+base that has them. The final
+stage (fill, database, DEF, netlist, parasitics and GDS) is the base's.
+
+Sign-off reads stepping B with ``signoff/cfc_b.toml``, which freezes the
+ports, logic, clock tree, pins, pin order and outline against the base and
+bounds the added and moved cells to 3% of the placed cells. ``make
+eco-check`` checks what sign-off has no figure for: flops, clock gates and
+macros keep their master and place, and hold buffers (the repair's
+``hold*`` cells, the base's included) stay under 8% of the cell area.
 
 Models
 ------

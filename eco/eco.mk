@@ -1,0 +1,80 @@
+.PHONY: stepping-b signoff-b eco-check eco-check-case
+
+# Stepping B is an ECO on the routed base in $(BUILD). Its stages follow the
+# base's: a stamp of the inputs' content, then the stage itself.
+BUILD_B     ?= build/$(DESIGN)_b
+FUNC_B_SDC  ?= constraints/func_b.sdc
+SHIFT_B_SDC ?= constraints/shift_b.sdc
+
+stepping-b: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(BUILD_B)/6_final.v $(BUILD_B)/6_final.spef $(BUILD_B)/6_final.sdc
+
+# slew, hold and setup repair on the base, legalization, global route
+$(BUILD_B)/repair.stamp: $(BUILD)/6_final.odb eco/repair.tcl flow/settings.tcl flow/wire_rc.tcl $(FUNC_SDC) $(FUNC_B_SDC) FORCE
+	$(call stamp,)
+
+$(BUILD_B)/5_1_repair.odb: $(BUILD_B)/repair.stamp
+	$(call run,env ODB_IN=$(BUILD)/6_final.odb SPEF_IN=$(BUILD)/6_final.spef SDC_FILE=$(FUNC_B_SDC) ODB_OUT=$@ $(OPENROAD) eco/repair.tcl,5_1_repair)
+
+# detailed route of the touched nets
+$(BUILD_B)/route.stamp: $(BUILD_B)/5_1_repair.odb eco/route.tcl flow/settings.tcl FORCE
+	$(call stamp,)
+
+$(BUILD_B)/5_2_route.odb: $(BUILD_B)/route.stamp
+	$(call run,env ODB_IN=$(@D)/5_1_repair.odb ODB_OUT=$@ $(OPENROAD) eco/route.tcl,5_2_route)
+
+# fill, final checks, database, DEF, netlist and parasitics, as the base's
+$(BUILD_B)/final.stamp: $(BUILD_B)/5_2_route.odb flow/final.tcl flow/settings.tcl $(FUNC_SDC) $(FUNC_B_SDC) FORCE
+	$(call stamp,)
+
+$(BUILD_B)/6_final.odb $(BUILD_B)/6_final.def $(BUILD_B)/6_final.v $(BUILD_B)/6_final.spef &: $(BUILD_B)/final.stamp
+	$(call run,env ODB_IN=$(@D)/5_2_route.odb SDC_FILE=$(FUNC_B_SDC) REPORT=$(@D)/6_final.rpt ODB_OUT=$(@D)/6_final.odb $(OPENROAD) flow/final.tcl,6_final)
+
+$(BUILD_B)/gds.stamp: $(BUILD_B)/6_final.def flow/gds.py FORCE
+	$(call stamp,)
+
+$(BUILD_B)/6_final.gds: $(BUILD_B)/gds.stamp
+	$(call run,klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(@D)/6_final.def -rd out_file=$@,6_final_gds)
+
+# constraints of the functional mode in one file
+$(BUILD_B)/6_final.sdc: $(BUILD_B)/6_final.odb eco/write_sdc.tcl $(FUNC_SDC) $(FUNC_B_SDC)
+	$(call run,env ODB_IN=$< SDC_FILE=$(FUNC_B_SDC) SDC_OUT=$@ $(OPENROAD) eco/write_sdc.tcl,6_final_sdc)
+
+# own checks of the ECO against its base
+ECO_CHECK ?= $(BUILD_B)/eco_check
+BASE_ODB  ?= $(BUILD)/6_final.odb
+ECO_ODB   ?= $(BUILD_B)/6_final.odb
+
+eco-check:
+	@mkdir -p $(ECO_CHECK)
+	env ODB_IN=$(BASE_ODB) OUT=$(ECO_CHECK)/base_cells.txt $(OPENROAD) scripts/eco_cells.tcl > $(ECO_CHECK)/base_cells.log 2>&1 \
+	  || { tail -3 $(ECO_CHECK)/base_cells.log; exit 1; }
+	env ODB_IN=$(ECO_ODB) OUT=$(ECO_CHECK)/eco_cells.txt $(OPENROAD) scripts/eco_cells.tcl > $(ECO_CHECK)/eco_cells.log 2>&1 \
+	  || { tail -3 $(ECO_CHECK)/eco_cells.log; exit 1; }
+	tclsh scripts/eco_budget.tcl $(ECO_CHECK)/base_cells.txt $(ECO_CHECK)/eco_cells.txt | tee $(ECO_CHECK)/eco_budget.rpt
+
+# the check must fail on each bad input
+ECO_CASES := $(ECO_CHECK)/cases
+
+eco-check-case:
+	@mkdir -p $(ECO_CASES)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check ECO_CHECK=$(ECO_CASES)/missing ECO_ODB=$(ECO_CASES)/missing.odb > $(ECO_CASES)/missing.log 2>&1
+	grep -q 'eco_cells: cannot read' $(ECO_CASES)/missing.log
+	env ODB_IN=$(ECO_ODB) ODB_OUT=$(ECO_CASES)/moved_flop.odb $(OPENROAD) tests/cases/eco_moved_flop.tcl > $(ECO_CASES)/moved_flop.move.log 2>&1
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check ECO_CHECK=$(ECO_CASES)/moved_flop ECO_ODB=$(ECO_CASES)/moved_flop.odb > $(ECO_CASES)/moved_flop.log 2>&1
+	grep -q 'eco_budget: FAIL register .* moved' $(ECO_CASES)/moved_flop.log
+	! tclsh scripts/eco_budget.tcl tests/cases/eco_cells_base.txt tests/cases/eco_cells_macro_swapped.txt > $(ECO_CASES)/macro.log 2>&1
+	grep -q 'eco_budget: FAIL macro .* changed from' $(ECO_CASES)/macro.log
+	! tclsh scripts/eco_budget.tcl tests/cases/eco_cells_base.txt tests/cases/eco_cells_hold_over.txt > $(ECO_CASES)/hold.log 2>&1
+	grep -q 'eco_budget: FAIL hold buffer area over budget' $(ECO_CASES)/hold.log
+	! tclsh scripts/eco_budget.tcl tests/cases/eco_cells_base.txt tests/cases/eco_cells_cut.txt > $(ECO_CASES)/cut.log 2>&1
+	grep -q 'eco_budget: FAIL .*not a complete cell list' $(ECO_CASES)/cut.log
+	@echo "eco-check-case: the check failed on every bad input"
+
+# the whole sign-off of stepping B, then its own checks
+signoff-b: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(BUILD_B)/6_final.v
+	@status=0; \
+	signoff run signoff/$(DESIGN)_b.toml -j $(THREADS) | tee $(BUILD_B)/logs/signoff.log || status=1; \
+	tail -1 $(BUILD_B)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory -k eco-check || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-b: not signed off"; fi; \
+	exit $$status

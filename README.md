@@ -143,6 +143,8 @@ project's sign-off.
 | `make views` | hand-off views in build/cfc/views: GDS, abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of each mode, the SDC the Liberty is written from, netlist; `BUILD`, `FUNC_SDC` and `SHIFT_SDC` select stepping B |
 | `make views-check` | own check of the views: files, Liberty read by OpenSTA, clock-to-output and insertion falling from SS to FF, supply pg_pins, one pin list in every view, abstract pins equal to the DEF's, the notch free, SDCs by mode, SPEF and GDS; prints the port arcs by interface (`make views-check-case` must see each check fail on its own bad input) |
 | `make pin-table` | writes the pins by edge and layer of doc/integration.rst from the abstract and the DEF |
+| `make stepping-b` | stepping B as an ECO on the routed base in build/cfc/: database, DEF, netlist, parasitics, SDC and GDS in build/cfc_b/ (`signoff run signoff/cfc_b.toml` judges it) |
+| `make eco-check` | own check of stepping B against its base: flops, clock gates and macros unchanged, hold buffers under 8% of the cell area (`make eco-check-case` must see it fail on bad inputs) |
 | `make synth-64` | synthesis at KEY_BYTES = 64 into build/cfc64/, outside the signed-off build |
 | `make bench-64` | every testbench run at KEY_BYTES = 64 through `signoff`'s design and bench checks, on a copy of the top with that default (build/cfc64/bench/), outside the signed-off build |
 | `make formal` | unbounded proof that the surviving read-ahead mutant of fifo_empty changes no output (`make formal-case` must see it fail on an observable mutant) |
