@@ -214,3 +214,39 @@ without taps. The record of each run is in the file of its name.
      - 49% (OpenROAD's design area over the core)
      - 45,894
      - 4.3%
+   * - 8_route
+     - f7f9d3a
+     - global route
+     - +0.4
+     - 0
+     - +4.1 ps at FF
+     - 0
+     - not routed
+     - 13,769 (OpenROAD's design area)
+     - 49% (OpenROAD's design area over the core)
+     - not counted at this stage
+     - not counted at this stage
+   * - 8_route (8a)
+     - f7f9d3a
+     - final (sign-off)
+     - +14.4
+     - 0
+     - met, +8.7 ps at FF
+     - 0
+     - 20,809 (sign-off: patches dropped by the threshold stage)
+     - 6,229 of standard cells (sign-off)
+     - 57.6% (own report)
+     - 45,918 placed
+     - 4.3%
+   * - 8_route (8b)
+     - 813bb36
+     - final (sign-off), swaps applied on the routed database
+     - +14.4
+     - 0
+     - met, +8.7 ps at FF
+     - 0
+     - 0, sign-off
+     - 6,229 of standard cells (sign-off)
+     - 57.6% (own report)
+     - 45,918 placed
+     - 4.3%

@@ -15,14 +15,14 @@ The block is one flat level in ASAP7 at 900 MHz (nest clock) and 300 MHz
 (fabric clock), with 11 SRAM macros, on an L-shaped outline whose northeast
 corner is left to the core's L2 controller.
 
-![routed design, run 5_route](runs/5_route.png)
+![routed design, run 8_route](runs/8_route.png)
 
-The figures of the table come from run 5_route, the last layout that the
-whole sign-off has read. Run 7_route (runs/7_route.rst) builds the RTL with
-its post-freeze fixes (commit aa5c9f2) with the flow of commit 03e563a to
-GDS and reads +7.8 ps of setup, -1.1 ps of hold at FF and a worst data
-slew of 146 ps on the flow's own extraction. It has not been through
-sign-off, so the design is not signed off.
+cfc is signed off in stepping A: the whole `signoff run signoff/cfc.toml
+--record` on run 8_route at commit cb8b33e ended in SIGNOFF PASS in modes
+func and shift, and its figures are in runs/signoff.csv. Run 8 is a build of
+the post-freeze RTL (unchanged since commit aa5c9f2) from the floorplan to
+GDS by `make signoff THREADS=8` (runs/8_route.rst). Stepping B, the views
+of the signed-off layout and release 1.0 are still open.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -30,76 +30,71 @@ notes for chip integration are doc/integration.rst.
 
 ## Targets and results
 
-Layout, timing, power and drop figures come from run 5_route (flow of
-commit 8c878b1, routed to GDS) as read by the whole `signoff run
-signoff/cfc.toml --record` at commit 69f9fca in modes func and shift, and
-recorded in runs/signoff.csv; the outline from run 3_place (commit
-562eb2f). That layout is built from the RTL of commit 5a95857. Bench,
-coverage and mutant figures come from sign-off's function checks on the RTL
-of commit b8f01f0, which adds the ERRCOUNT fix below. Timing is at SS (0.63 V,
-100 C), TT and FF with extracted parasitics, 5% derates and 10% on the
-macros.
+Layout, timing, power and drop figures come from run 8_route (flow of
+commit 813bb36) as read by the whole `signoff run signoff/cfc.toml --record`
+at commit cb8b33e, in modes func and shift, and recorded in
+runs/signoff.csv. Bench, coverage and mutant figures come from the same run.
+Timing is at SS (0.63 V, 100 C), TT and FF with extracted parasitics, 5%
+derates and 10% on the macros.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | WNS -23.6 ps, TNS -261 ps (23 of 12,554 endpoints) | run 5_route, sign-off |
-| fabric clock | 3333 ps | met, +1456 ps | run 5_route, final stage |
-| hold at SS, TT and FF | no violation | met, worst +2.9 ps | run 5_route, sign-off |
-| scan shift | 10 ns on both clocks | setup and hold met; all 12 chains shift in simulation (`make scan-flush`) | run 5_route |
-| SLVT share | at most 25% of cells | 7.3% (3,315 of 45,317) | run 5_route, `make reports` |
-| max transition | 150 ps (100 ps aimed at on data nets) | 5 pins over, worst 164 ps | run 5_route, sign-off |
-| clock transition | 60 ps | met, worst 35.0 ps at TT | run 5_route, sign-off |
-| clock skew and insertion (own script) | reported | clk_nest 66.6 ps skew, 349 ps insertion at SS; fakerams 41.6 ps ahead | run 5_route, `make reports` |
-| stepping B exposure (own script) | 3% of instances, 8% of cell area | 310 instances (0.68%), 50.0 um2 (0.80%); 14 hold endpoints at FF, 1,437 data pins over 100 ps | run 5_route, `make reports` |
-| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | run 5_route, `make reports` |
-| cells | planned about 50,000 instances, ceiling 100,000 | 48,904 placed instances: 45,317 standard cells, 3,576 taps, 11 macros (33,121 cells after synthesis); the specification plans about 41,000 | run 5_route |
-| outline | L, 1.6:1 box, notch 35% x 40% | 218.16 x 136.08 um box, notch 75.60 x 54.00 um | run 3_place |
-| routing | signals on M1 to M7, no overflow, no DRC | no global-route overflow; 1 M4 spacing marker at a fakeram pin | run 5_route, sign-off |
-| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | run 5_route, sign-off |
-| power | reported | 62.6 mW on the workload, 51.2 mW of it in the fakerams | run 5_route, sign-off |
-| DRC and LVS | no class beyond a stock block's | pass (62 sampled windows) | run 5_route, sign-off |
-| gate-level simulation | every run from four starts | pass | run 5_route, sign-off |
+| nest clock, setup at SS | 1111 ps, no violation | met, +14.4 ps (TNS 0) | run 8_route, sign-off |
+| fabric clock | 3333 ps | met, +1413.6 ps | run 8_route, final stage |
+| hold at SS, TT and FF | no violation | met, worst +8.7 ps at FF | run 8_route, sign-off |
+| scan shift | 10 ns on both clocks | setup +388 ps, hold +8.7 ps; all 12 chains shift in simulation (`make scan-flush`) | run 8_route, sign-off and own check |
+| SLVT share | at most 25% of cells | 4.3% (1,980 of 45,918) | run 8_route, `make reports` |
+| max transition | 150 ps (100 ps aimed at on data nets) | met, worst 128.2 ps | run 8_route, sign-off |
+| clock transition | 60 ps | met, worst 41.2 ps | run 8_route, sign-off |
+| clock skew and insertion (own script) | reported | clk_nest 86.2 ps skew, 333 ps insertion at SS; fakerams 44.8 ps ahead | run 8_route, `make reports` |
+| stepping B exposure (own script) | 3% of instances, 8% of cell area | 218 instances (0.47%), 38.6 um2 (0.62%); no hold endpoint at FF with 10 ps, 725 data pins over 100 ps | run 8_route, `make reports` |
+| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | run 8_route, `make reports` |
+| cells | planned about 50,000 instances, ceiling 100,000 | 45,918 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | run 8_route |
+| outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | run 8_route, sign-off |
+| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | run 8_route, sign-off |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | run 8_route, sign-off |
+| power | reported | 62.3 mW on the workload, 51.2 mW of it in the fakerams | run 8_route, sign-off |
+| DRC and LVS | no class beyond a stock block's | pass | run 8_route, sign-off |
+| gate-level simulation | every run from four starts | pass | run 8_route, sign-off |
 | merge interval, codewords deciding | at most 7 cycles | 5 | bench, test=workload |
 | tie cost | at most 2 cycles per 32-byte chunk | 1.5 | bench, test=ties |
 | mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | bench, test=workload |
 | presorted runs (fetch-bound) | reported | 39.9 cycles per record | bench, test=presorted |
-| coverage | 90% of lines and branches | 97.0% of lines, 96.6% of branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.5% of branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
+
 
 ## Closed and open
 
 Closed: the specification and review table, the Murphi models, the Python
 reference model, the full RTL with all 11 macros, the self-checking
-testbench with coverage (98.8% of lines, 98.5% of branches) and mutants (29
-of 30 and 20 of 20, CI at commit 03e563a), the constraints of both modes,
-the flow from synthesis to GDS with the repair and threshold stages on the
-routed database, the own reports and checks, and `make signoff`. After the
-RTL freeze (commit b8f01f0) three RTL fixes were made, each for a failing
-bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first event,
-and the tree's assertions before reset (doc/plan.rst, RTL freeze). The
-owed-fetch read-back and the replay after node writes are now run from the
-ports through a fault hook of the stream-table model. The survivor 92 is
-now proved equivalent by sign-off itself, and survivor 2 by formal/.
+testbench with coverage and mutants, the testbench at KEY_BYTES = 64 (`make
+bench-64`), the constraints of both modes, the flow from synthesis to GDS
+with the repair and threshold stages on the routed database, the own reports
+and checks, `make signoff`, and sign-off of stepping A (run 8_route). After
+the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
+failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
+event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
+Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
+formal/. signoff/pending is empty.
 
-Open, each a row of signoff/pending where sign-off judges it:
-- setup at SS, -23.6 ps on 23 endpoints (TNS -261 ps). The worst paths
-  launch from the tree's gated select registers, whose clocks come 30 to 80
-  ps after those of their captures, through about 1,000 ps of the step's
-  logic to the stream-table address and the loser registers. A second
-  repair round on the routed database with a 15 ps margin ended at -52.1
-  ps, because its slew repair put wire buffers on critical nets, and was
-  taken out (runs/5_route.rst).
-- 5 data pins over the 150 ps slew limit, worst 164 ps.
-- 1 M4 spacing marker where a wire leaves a pin of a key-store parity
-  fakeram; run 4_route had the same marker, and no fix has been tried.
-- run 5_route is built from the RTL of commit 5a95857, so the ERRCOUNT fix
-  of commit b8f01f0 has not yet been through layout, gate-level simulation or
-  the layout checks. The next run also takes the second clock-gate pass of
-  commit 4d0a8f0, which in a trial on run 5's placement cut clk_nest's skew at
-  SS from 71.1 to 52.8 ps and setup at global route from -71.3 to -64.3 ps.
+Open:
+- stepping B. The ECO scripts, constraints, configuration and own check are
+  in (`make stepping-b`, signoff/cfc_b.toml, `make eco-check`), but the ECO
+  has only been tried on run 7's base (runs/7_stepping_b.rst), where it met
+  hold and the 3% budget but ended at -21.5 ps of setup with 133 data pins
+  over 100 ps after rerouting every wire. That base had lost the router's
+  patches, so keeping its wires failed. It has not been run on run 8, and
+  `make signoff` does not yet build or sign stepping B.
+- the views of run 8 and the figures of doc/integration.rst, which are still
+  run 7's; release 1.0.
+- a clean `make signoff` ends in SIGNOFF PASS only from the commit whose
+  runs/signoff.csv was recorded from its layout. Run 8b's own verdict was
+  FAIL on record alone, before the record was written.
+
 
 Other open items:
-- the clock stage is slow (78 minutes in run 5): about 33 minutes to build
+- the clock stage is slow (51 minutes in run 8, 78 in run 5): about 33 minutes to build
   and balance the trees, and setup repair moves that cost about 3 s each, so
   setup repairs are bounded. A probe traced the cost to the paths that clock
   reconvergence pessimism removal keeps at each timing point. At global
@@ -114,7 +109,9 @@ Other open items:
   each fakeram's clock buffer at the fakeram and leaves a long tap net, whose
   input slew reached 168 to 191 ps at global route; the Murphi merge-step
   model leaves out the flop levels, merge start, abort, reset and the L2 and
-  FIFO errors (model/README.rst).
+  FIFO errors (model/README.rst); clk_nest's skew at SS grew from 55.7 ps
+  after the clock stage to 86.2 ps after the routed-database repair and
+  reroute in run 8, for a cause not yet separated (runs/8_route.rst).
 - the limits add each fakeram's macro power to its Liberty power, about
   twice the macro power of the specification; IR drop passes with it.
 - the KEY_BYTES = 64 build (8 macros) synthesizes to 31,408 cells, against
@@ -135,7 +132,7 @@ project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, the outline and throughput goals through `signoff`, model self-test, four-state check, proof of the fifo_empty mutant, flow through detailed placement, early sign-off, floorplan check, each with its failing case where it has one |
-| `make signoff` | rebuilds cfc to GDS, runs the whole `signoff run signoff/cfc.toml`, then scan flush, four-state check, floorplan check and the own reports; it fails unless the verdict is SIGNOFF PASS and every own check passes (about 4.5 hours at 8 threads) |
+| `make signoff` | rebuilds cfc to GDS, runs the whole `signoff run signoff/cfc.toml`, then scan flush, four-state check, floorplan check and the own reports; it fails unless the verdict is SIGNOFF PASS and every own check passes (about 5 hours at 8 threads from an empty build folder) |
 | `make place` | synthesis, floorplan, scan, placement into build/cfc/ |
 | `make final` | clock trees, routing, the routed-database repair and threshold swaps, fill, final database, DEF, netlist and GDS |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist (own check; `make scan-flush-case` must see it fail on broken chains) |
