@@ -348,20 +348,14 @@ foreach net [$block getNets] {
 utl::info FLW 84 "$added cells added, $moved moved, $resized of the rest resized; [dict size $touched] nets touched"
 
 # clock nets over the slew target
-# The fakerams' clock branch leaves the root of the clk_nest tree on one net
-# of about 180 um (delaynet_17_clk_nest on run 8) to the clock buffers of two
-# key store fakerams, whose inputs read 124 ps at SS and 121 ps at FF on the
-# base: the wire sets the slew, since the BUFx16f driver's near load reads
-# 20 ps. The ECO keeps every clock cell, so such a net takes a wide rule
-# instead: the first wide width of the kit's width tables on M4 to M7
-# (0.12 um on M4 and M5, 0.16 um on M6 and M7) with the 0.072 um spacing that
-# wide metal needs, about a fifth of the resistance, and the tree's own rule
-# on the other layers. A connection is made again on each such net, so that
-# the incremental global route gives it guides for the wider wire.
+# The ECO keeps every clock cell and every clock wire's rule, so a clock net
+# over the slew target is only reported here; the base's clock stage keeps
+# clock pins under it (flow/cts.tcl, long taps). A wide rule on such a net
+# was tried on run 8 and left two M4 spacing markers after the reroute
+# (runs/8_stepping_b.rst, attempt c).
 set_max_transition $slew_target [current_design]
 with_output_to_variable report {report_check_types -max_slew -violators}
 set_max_transition 100 [current_design]
-set wide_nets {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
     continue
@@ -372,34 +366,7 @@ foreach line [split $report "\n"] {
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-    dict set wide_nets $net 1
-  }
-}
-if {[dict size $wide_nets]} {
-  set tech [ord::get_db_tech]
-  set wide_rule [odb::dbTechNonDefaultRule_create $block eco_wide_clock]
-  set tree_rule [[lindex [dict keys $wide_nets] 0] getNonDefaultRule]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-      continue
-    }
-    set layer_rule [odb::dbTechLayerRule_create $wide_rule $layer]
-    set tree_layer [expr {$tree_rule eq "NULL" ? "NULL" : [$tree_rule getLayerRule $layer]}]
-    set width [expr {$tree_layer eq "NULL" ? [$layer getWidth] : [$tree_layer getWidth]}]
-    set spacing [expr {$tree_layer eq "NULL" ? [$layer getSpacing] : [$tree_layer getSpacing]}]
-    switch [$layer getName] {
-      M4 - M5 { set width [expr {round(0.12 * $dbu)}]; set spacing [expr {round(0.072 * $dbu)}] }
-      M6 - M7 { set width [expr {round(0.16 * $dbu)}]; set spacing [expr {round(0.072 * $dbu)}] }
-    }
-    $layer_rule setWidth $width
-    $layer_rule setSpacing $spacing
-  }
-  foreach net [dict keys $wide_nets] {
-    $net setNonDefaultRule $wide_rule
-    set driver [$net getFirstOutput]
-    $driver disconnect
-    $driver connect $net
-    utl::info FLW 92 "[$net getName] takes the wide clock rule"
+    utl::warn FLW 92 "clock pin $name is over the $slew_target ps target on [$net getName]; the ECO keeps clock cells and wires"
   }
 }
 

@@ -208,6 +208,30 @@ remove_idle_buffers $block
 # smaller buffer then clocks it later still while that holds, so that a
 # macro with hold to spare keeps its setup.
 set macro_hold_margin 5.0
+# long taps
+# In run 8 the walk left two key-store macros on a tap net driven next to
+# the clock port, about 180 um from their buffers, whose far end read 124 ps
+# at SS once routed: under the base's 150 ps, over stepping B's 100 ps, and
+# the ECO keeps every clock cell. A macro buffer further than 60 um from its
+# tap's driver gets a BUFx12 repeater halfway; while the macro's hold margin
+# is broken, the repeater's input moves one tap up the tree.
+set macro_tap_reach 60.0
+set macro_repeaters {}
+proc tap_repeater {buffer macro_x macro_y reach} {
+  set tap [[$buffer findITerm A] getNet]
+  set driver [$tap getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  lassign [[$driver getInst] getLocation] x y
+  if {abs($x - $macro_x) + abs($y - $macro_y) <= [ord::microns_to_dbu $reach]} {
+    return ""
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::primary_suffix -load_pins [get_pins "[$buffer getName]/A"] \
+    -location [list [ord::dbu_to_microns [expr {($x + $macro_x) / 2}]] [ord::dbu_to_microns [expr {($y + $macro_y) / 2}]]] \
+    -buffer_name macro_repeater -net_name macro_repeater_net
+  return [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+}
 set macro_buffers {}
 set db [ord::get_db]
 set slower_buffers {BUFx10 BUFx8 BUFx6f BUFx5 BUFx4}
@@ -243,7 +267,8 @@ foreach iterm $macro_clock_pins {
     set nearest 1e12
     foreach load [$tap getITerms] {
       set inst [$load getInst]
-      if {[$load isOutputSignal] || $inst in $macro_buffers || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {[$load isOutputSignal] || $inst in $macro_buffers || $inst in $macro_repeaters
+          || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       lassign [$inst getLocation] x y
@@ -266,6 +291,27 @@ foreach iterm $macro_clock_pins {
       break
     }
     set tap $next
+  }
+
+  set repeater [tap_repeater $buffer $macro_x $macro_y $macro_tap_reach]
+  set ups 0
+  if {$repeater ne ""} {
+    lappend macro_repeaters $repeater
+    estimate_parasitics -placement
+    set repeater_input [$repeater findITerm A]
+    while {$ups < 4 && [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_min}]] < $macro_hold_margin} {
+      set driver [[$repeater_input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      $repeater_input disconnect
+      $repeater_input connect $upstream
+      estimate_parasitics -placement
+      set tap $upstream
+      incr ups
+    }
+    utl::info FLW 14 [format "%s: repeater %s from %s, %d taps up" $name [$repeater getName] [$tap getName] $ups]
   }
 
   foreach size $slower_buffers {
@@ -306,13 +352,17 @@ remove_idle_buffers $block
 # tables (a BUFx4 into 20 fF gives 65 ps at SS and 44 ps at TT). In run
 # 4_route nine register clock pins under one level-4 tree node reached 78 ps
 # at TT. The driver of any clock pin over 80 ps at SS takes the next size up,
-# until no pin is over or the driver is at its largest size.
+# until no pin is over or the driver is at its largest size. The inputs of
+# the macro buffers and their repeaters count as clock pins here.
 set clock_slew_limit 80.0
 set next_size {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
   BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set slew_pins [all_registers -clock_pins]
 foreach iterm $macro_clock_pins {
   lappend slew_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+foreach inst [concat $macro_buffers $macro_repeaters] {
+  lappend slew_pins [get_pins "[$inst getName]/A"]
 }
 for {set pass 0} {$pass < 6} {incr pass} {
   set drivers {}
