@@ -10,8 +10,9 @@ and registers are specified in the interface specification, and the design
 in the block specification.
 
 Unless a figure names another run, stepping A's figures come from run
-8_route, signed off in stepping A (SIGNOFF PASS at commit cb8b33e), and its
-views as ``make views`` builds them from that run's database.
+9_route, signed off in stepping A (SIGNOFF PASS inside ``make -j2 signoff
+THREADS=8`` on a clean checkout of commit d4a5379), and its views as ``make
+views`` built them from that run's database in the same ``make signoff``.
 
 Views
 -----
@@ -77,7 +78,7 @@ notch free on every layer. A placer that blocks a macro's whole ``SIZE``
 leaves the notch empty, so the parent must allow its own cells there.
 Signals of the block route on M1 to M7, and M8 and M9 carry only its grid.
 
-The table below is generated from the abstract and the DEF of run 8 by
+The table below is generated from the abstract and the DEF of run 9 by
 ``make pin-table`` (``scripts/pin_table.py``), which fails if the two
 disagree. Positions are the pins' lower edges, in um from the south-west
 corner of the bounding box, along y on the west edges and along x on the
@@ -108,8 +109,8 @@ own tree from its port. The SRAMs' clock pins sit on an early branch of the
      - 1,111 ps (900 MHz)
      - 10 ns
      - 30 ps, 5 ps (stepping B 10 ps)
-     - 9.80 fF
-     - 208 to 343 ps, 156 to 259 ps, 126 to 212 ps
+     - 9.78 fF
+     - 198 to 344 ps, 151 to 259 ps, 124 to 212 ps
    * - ``clk_fab``
      - 3,333 ps (300 MHz)
      - 10 ns
@@ -166,8 +167,9 @@ those pins adds to it, so the parent holds its own grid to the chip's limit
 less this 3%. The block is analysed with the power of the testbench's
 workload and 3 mW for each 256x128 SRAM and 1.5 mW for each other SRAM on
 top of their Liberty power, so the figures are estimates (see Estimates).
-Run 8_route read 1.49% on VDD and 1.57% on VSS at sign-off, with 62.3 mW on
-the workload, 51.2 mW of it in the SRAMs.
+Run 9_route read 1.49% on VDD and 1.57% on VSS at sign-off, with 62.4 mW on
+the workload, 51.3 mW of it in the SRAMs (28.8 mW of Liberty power in
+sign-off's instance table and the 22.5 mW above).
 
 Port timing
 -----------
@@ -228,58 +230,58 @@ The 49 outputs that are constant by design (``sq_data[127:88]``,
      - Hold, SS
      - Hold, FF
    * - L2
-     - 496 ps
-     - 281 ps
-     - 69 ps
-     - 238 ps
+     - 493 ps
+     - 282 ps
+     - 72 ps
+     - 240 ps
      - 152 ps
    * - Core issue
-     - 482 ps
-     - 276 ps
-     - 35 ps
-     - 225 ps
-     - 148 ps
+     - 485 ps
+     - 277 ps
+     - 30 ps
+     - 223 ps
+     - 147 ps
    * - Store queue
-     - 522 ps
+     - 516 ps
      - 284 ps
-     - 19 ps
+     - 15 ps
      - 221 ps
-     - 144 ps
+     - 145 ps
    * - AHB-Lite
-     - 286 ps
+     - 287 ps
      - 157 ps
-     - 363 ps
-     - 53 ps
+     - 362 ps
+     - 54 ps
      - 41 ps
    * - ``rst_nest_n``
      -
      -
-     - -187 ps
-     - 208 ps
+     - -188 ps
+     - 209 ps
      - 137 ps
    * - ``rst_fab_n``
      -
      -
-     - -21 ps
-     - 37 ps
-     - 33 ps
+     - -20 ps
+     - 35 ps
+     - 32 ps
    * - Scan chains 0 to 10
-     - 555 ps
-     - 320 ps
-     - -124 ps
-     - 227 ps
+     - 557 ps
+     - 321 ps
+     - -131 ps
+     - 241 ps
      - 146 ps
    * - Scan chain 11
-     - 266 ps
+     - 267 ps
      - 144 ps
-     - -19 ps
-     - 48 ps
-     - 39 ps
+     - -20 ps
+     - 50 ps
+     - 40 ps
 
 ``make views-check`` prints these figures for every corner, and the table
-gives stepping A's views of run 8. Inside the block, sign-off of run 8 read
-+14.4 ps of setup slack at SS and +8.7 ps of hold slack at FF, with a worst
-data slew of 128.2 ps. The slacks are estimates (see Estimates).
+gives stepping A's views of run 9 (half picoseconds rounded up). Inside the
+block, sign-off of run 9 read +14.6 ps of setup slack at SS and +6.5 ps of
+hold slack at FF, with a worst data slew of 127.4 ps. The slacks are estimates (see Estimates).
 
 Scan
 ----
@@ -291,7 +293,7 @@ is a functional cycle with ``scan_en`` at 0. The scan flops have only an
 inverting output, so a chain of an odd number of flops shifts out the
 complement of what was shifted in. The 14 synchronizer flops are not
 scanned. The counts below are those of ``make scan-flush`` on the netlist of
-run 8, which shifted a pattern through every chain.
+run 9, which shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1

@@ -1022,7 +1022,14 @@ so that the tree rather than buffers meets their 50 ps input hold. Clock
 wires are estimated on M5. The registers behind each clock gate are brought
 within half a delay buffer (15 ps) of the main tree's mean arrival at SS,
 once before the macro branch and again after it, because each macro buffer
-hangs the wire to its macro on the tree net that it taps.
+hangs the wire to its macro on the tree net that it taps. A macro buffer
+more than 60 um from the driver of the net it taps gets a BUFx12 repeater
+halfway, whose input moves up the tree while the macro's hold margin is
+broken, and the clock slew pass counts the macro buffers' and repeaters'
+inputs as clock pins. Without it, two key store SRAMs hung on one net of
+about 180 um from the root, whose far end read 124 ps at SS once routed:
+within stepping A's 150 ps, over stepping B's 100 ps, which binds every pin
+that sign-off times, clock pins included.
 
 Budgets
 -------
@@ -1311,7 +1318,9 @@ nets with a pin over 90 ps at SS first have their driver sized up, or taken
 one threshold flavour faster where no larger size fits, in up to four passes;
 the 10 ps under the limit are for the new routes, since every net is routed
 again. A net that sizing cannot mend, because its driver is a flop, a macro, a
-port or a cell at its largest size, gets a buffer beside the driver, sized on
+port or a cell at its largest size, gets a buffer beside the driver, from
+80 ps where the driver is a flop, a macro or a port, since no later stage may
+change those and the reroute added up to 15 ps on run 9; the buffer is sized on
 the placement estimate of the long wire it takes over, because the base's
 parasitics of that wire name the old driver and time the buffer as if it
 drove no wire. Hold is then repaired with the 10 ps uncertainty and a 5 ps
@@ -1319,10 +1328,9 @@ margin, with ``scan_en`` left free so that shift paths are mended too, and
 setup is repaired only if it fails, by sizing and buffering. Flops, clock
 gates, macros and every cell on a clock net keep their master, and a repair
 that resizes one is undone. Only new and resized cells are legalized, with
-every other cell locked. A clock net with a pin over the target keeps its
-cells and takes a wide routing rule: the macro branch of ``clk_nest`` runs on
-one net of about 180 um from the root to the clock buffers of two key store
-SRAMs, whose inputs read 124 ps on the base. The touched nets lose their
+every other cell locked. A clock pin over the target is reported and left
+as it is, since the ECO changes no clock cell or clock wire; the base's clock
+stage keeps the macro branch short for that reason (Clock tree). The touched nets lose their
 wires in the repair, and the route stage then routes every net again from the
 guides: keeping the other wires, on run 8's base, ran the router's first pass
 over the whole design anyway and stopped its third with DRT-1231 (a kept pin

@@ -203,10 +203,25 @@ report_state "after driver sizing"
 # the old net, so that the base's parasitics of the long wire stay true,
 # and the driver takes a new short net. A port keeps its net, so there
 # the buffer goes behind the port instead.
+# Such a driver is kept by every later stage too, the threshold stage
+# included, so these nets are buffered from a lower target. On run 9 two
+# scan nets from flops read 86.7 and 88.4 ps on the base, under the 90 ps
+# target, and 101.7 and 100.1 ps after the reroute.
+set kept_target 80
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set dbu [$block getDbUnitsPerMicron]
 set buffers 0
-dict for {net sta_net} [slew_nets $slew_target] {
+set slew_list [slew_nets $slew_target]
+set kept_nets 0
+dict for {net sta_net} [slew_nets $kept_target] {
+  set driver [$net getFirstOutput]
+  if {![dict exists $slew_list $net] && ($driver eq "NULL" || [dict exists $frozen [$driver getInst]])} {
+    dict set slew_list $net $sta_net
+    incr kept_nets
+  }
+}
+utl::info FLW 93 "$kept_nets nets of kept drivers between $kept_target and $slew_target ps at SS"
+dict for {net sta_net} $slew_list {
   incr buffers
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
