@@ -250,3 +250,27 @@ without taps. The record of each run is in the file of its name.
      - 57.6% (own report)
      - 45,918 placed
      - 4.3%
+   * - 9_route
+     - d4a5379
+     - global route
+     - -1.3
+     - -1.3
+     - +8.8 ps at FF
+     - 0
+     - not routed
+     - 13,744 (OpenROAD's design area)
+     - 49% (OpenROAD's design area over the core)
+     - not counted at this stage
+     - not counted at this stage
+   * - 9_route
+     - d4a5379
+     - final (sign-off, inside make signoff from an empty build folder)
+     - +14.6
+     - 0
+     - met, +6.5 ps at FF
+     - 0
+     - 0, sign-off
+     - 6,191 of standard cells (sign-off)
+     - 57.4% (own report)
+     - 45,437 placed
+     - 3.8%

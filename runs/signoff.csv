@@ -3,34 +3,34 @@ cfc,bench_cycles_per_record,10.11
 cfc,bench_merge_interval_cycles,5
 cfc,bench_presorted_cycles_per_record,39.86
 cfc,bench_tie_chunk_cycles,1.5
-cfc,cell_area_um2,6229.22
+cfc,cell_area_um2,6191.38
 cfc,core_area_um2,28175.6
 cfc,die_area_um2,29687.2
 cfc,excepted_endpoints,528
 cfc,exceptions,10
-cfc,hold_slack_ns,0.008708
+cfc,hold_slack_ns,0.006479
 cfc,max_delays_ns,1
 cfc,period_ns,1.111
-cfc,power_mw,62.3464
-cfc,setup_slack_ns,0.014424
+cfc,power_mw,62.3662
+cfc,setup_slack_ns,0.014649
 cfc,synth_cells,33144
 cfc,timed_endpoints,25506
-cfc,wire_length_um,406757
+cfc,wire_length_um,405506
 cfc_b,bench_cycles_per_record,10.11
 cfc_b,bench_merge_interval_cycles,5
 cfc_b,bench_presorted_cycles_per_record,39.86
 cfc_b,bench_tie_chunk_cycles,1.5
-cfc_b,cell_area_um2,6246.06
+cfc_b,cell_area_um2,6230.97
 cfc_b,core_area_um2,28175.6
 cfc_b,die_area_um2,29687.2
-cfc_b,eco_changed_pct,0.29537
+cfc_b,eco_changed_pct,0.671435
 cfc_b,excepted_endpoints,528
 cfc_b,exceptions,10
-cfc_b,hold_slack_ns,0.003942
+cfc_b,hold_slack_ns,0.001229
 cfc_b,max_delays_ns,1
 cfc_b,period_ns,1.111
-cfc_b,power_mw,62.368
-cfc_b,setup_slack_ns,0.010461
+cfc_b,power_mw,62.3948
+cfc_b,setup_slack_ns,0.013836
 cfc_b,synth_cells,33144
 cfc_b,timed_endpoints,25506
-cfc_b,wire_length_um,406727
+cfc_b,wire_length_um,405894

@@ -15,25 +15,24 @@ The block is one flat level in ASAP7 at 900 MHz (nest clock) and 300 MHz
 (fabric clock), with 11 SRAM macros, on an L-shaped outline whose northeast
 corner is left to the core's L2 controller.
 
-![routed design, run 8_route](runs/8_route.png)
+![routed design, run 9_route](runs/9_route.png)
 
-cfc is signed off in stepping A: the whole `signoff run signoff/cfc.toml
---record` on run 8_route at commit cb8b33e ended in SIGNOFF PASS in modes
-func and shift, and its figures are in runs/signoff.csv. Run 8 is a build of
-the post-freeze RTL (unchanged since commit aa5c9f2) from the floorplan to
-GDS by `make signoff THREADS=8` (runs/8_route.rst); its views are built and
-checked (`make views`, `make views-check`), and doc/integration.rst gives
-their figures.
+cfc is signed off in stepping A: run 9_route is `make -j2 signoff
+THREADS=8` on a clean checkout of commit d4a5379 from an empty build folder,
+and the whole `signoff run signoff/cfc.toml` in it ended in SIGNOFF PASS in
+modes func and shift, with every own check passing (runs/9_route.rst).
+`signoff run signoff/cfc.toml --record` on the same layout at commit 1153c02
+wrote its figures into runs/signoff.csv. The views of run 9 are built and
+checked, and doc/integration.rst gives their figures.
 
-Stepping B is not signed off. Its ECO on run 8 (runs/8_stepping_b.rst)
-passed every check of `signoff run signoff/cfc_b.toml --record` but
-electrical in attempt b (setup +10.5 ps, hold +3.9 ps with 10 ps of
-uncertainty, 0.30% of cells added or moved, hold buffers 6.53% of cell
-area): two clock pins of the fakerams' branch of clk_nest read 124 ps at SS
-against 100 ps. Attempt c (commit 13f49bc, the committed scripts) gave that
-net a wide routing rule, which brought it to 110.4 ps and left two M4
-spacing markers, and was not signed off. Both misses stand in
-signoff/pending. Release 1.0 has not been made.
+Stepping B is signed off: its ECO on run 9 (attempt e of
+runs/9_stepping_b.rst, scripts of commit 1153c02) passed the whole `signoff
+run signoff/cfc_b.toml --record` with SIGNOFF PASS, and its figures are in
+runs/signoff.csv. The ECO added 286 cells and moved 21 (0.67% of 45,723,
+against 3%), kept the clock tree, flops, macros, pins and logic as sign-off's
+frozen check reads them, and met hold at FF with 10 ps of uncertainty
+(+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps). Release 1.0:
+see Closed and open.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -41,38 +40,41 @@ notes for chip integration are doc/integration.rst.
 
 ## Targets and results
 
-Layout, timing, power and drop figures come from run 8_route (flow of
-commit 813bb36) as read by the whole `signoff run signoff/cfc.toml --record`
-at commit cb8b33e, in modes func and shift, and recorded in
-runs/signoff.csv. Bench, coverage and mutant figures come from the same run.
-Timing is at SS (0.63 V, 100 C), TT and FF with extracted parasitics, 5%
-derates and 10% on the macros.
+Stepping A's layout, timing, power and drop figures come from run 9_route
+(flow of commit d4a5379) as read by the whole `signoff run signoff/cfc.toml`
+in modes func and shift, and recorded in runs/signoff.csv; stepping B's
+come from run 9_stepping_b attempt e (ECO scripts of commit 1153c02) as read by the whole `signoff run signoff/cfc_b.toml --record`. Bench, coverage and mutant figures come from
+stepping A's sign-off. Timing is at SS (0.63 V, 100 C), TT and FF with
+extracted parasitics, 5% derates and 10% on the macros.
 
-| target | limit | measured | source |
+| target | limit | stepping A (run 9_route) | stepping B (run 9_stepping_b, attempt e) |
 |---|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | met, +14.4 ps (TNS 0) | run 8_route, sign-off |
-| fabric clock | 3333 ps | met, +1413.6 ps | run 8_route, final stage |
-| hold at SS, TT and FF | no violation | met, worst +8.7 ps at FF | run 8_route, sign-off |
-| scan shift | 10 ns on both clocks | setup +388 ps, hold +8.7 ps; all 12 chains shift in simulation (`make scan-flush`) | run 8_route, sign-off and own check |
-| SLVT share | at most 25% of cells | 4.3% (1,980 of 45,918) | run 8_route, `make reports` |
-| max transition | 150 ps (100 ps aimed at on data nets) | met, worst 128.2 ps | run 8_route, sign-off |
-| clock transition | 60 ps | met, worst 41.2 ps | run 8_route, sign-off |
-| clock skew and insertion (own script) | reported | clk_nest 86.2 ps skew, 333 ps insertion at SS; fakerams 44.8 ps ahead | run 8_route, `make reports` |
-| stepping B exposure (own script) | 3% of instances, 8% of cell area | 218 instances (0.47%), 38.6 um2 (0.62%); no hold endpoint at FF with 10 ps, 725 data pins over 100 ps | run 8_route, `make reports` |
-| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | run 8_route, `make reports` |
-| cells | planned about 50,000 instances, ceiling 100,000 | 45,918 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | run 8_route |
-| outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | run 8_route, sign-off |
-| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | run 8_route, sign-off |
-| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | run 8_route, sign-off |
-| power | reported | 62.3 mW on the workload, 51.2 mW of it in the fakerams | run 8_route, sign-off |
-| DRC and LVS | no class beyond a stock block's | pass | run 8_route, sign-off |
-| gate-level simulation | every run from four starts | pass | run 8_route, sign-off |
-| merge interval, codewords deciding | at most 7 cycles | 5 | bench, test=workload |
-| tie cost | at most 2 cycles per 32-byte chunk | 1.5 | bench, test=ties |
-| mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | bench, test=workload |
-| presorted runs (fetch-bound) | reported | 39.9 cycles per record | bench, test=presorted |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.5% of branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
+| nest clock, setup at SS | 1111 ps, no violation | met, +14.6 ps (TNS 0) | met, +13.8 ps (TNS 0) |
+| fabric clock | 3333 ps | met, +1414.7 ps (final stage) | met, +1416.3 ps (final stage) |
+| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +6.5 ps at FF | met, worst +1.2 ps at FF with 10 ps |
+| scan shift | 10 ns on both clocks | setup +393 ps, hold +6.5 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +395 ps, hold +1.2 ps |
+| max transition | 150 ps (B: 100 ps) | met, worst 127.4 ps | met, worst 96.9 ps (clock pins included) |
+| clock transition | 60 ps | met, worst 38.5 ps at TT | met, worst 39.1 ps at TT |
+| ECO share (B) | at most 3% of instances added or moved | - | 0.67% (286 added, 21 moved of 45,723), sign-off goal |
+| hold buffers (B, own script) | under 8% of cell area | - | @@B_HOLDBUF@@ |
+| frozen against the base (B) | ports, logic, clock tree, pins, pin order, outline | - | 0 changes in each, sign-off |
+| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | @@B_SLVT@@ |
+| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | @@B_SKEW@@ |
+| stepping B exposure (own script) | 3% of instances, 8% of cell area | 206 instances (0.45%), 36.2 um2 (0.58%); no hold endpoint at FF with 10 ps, 677 data pins over 100 ps | - |
+| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | @@B_UTIL@@ |
+| cells | planned about 50,000 instances, ceiling 100,000 | 45,437 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | 45,723 placed standard cells and 11 macros |
+| outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | same |
+| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker (every net routed again) |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | VDD 1.49%, VSS 1.57% |
+| power | reported | 62.4 mW on the workload, 51.3 mW of it in the fakerams | 62.4 mW on the workload |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+| gate-level simulation | every run from four starts | pass | pass |
+| merge interval, codewords deciding | at most 7 cycles | 5 | same RTL |
+| tie cost | at most 2 cycles per 32-byte chunk | 1.5 | same RTL |
+| mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | same RTL |
+| presorted runs (fetch-bound) | reported | 39.9 cycles per record | same RTL |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.5% of branches | same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same RTL |
 
 
 ## Closed and open
