@@ -350,15 +350,26 @@ them.
    * - RTL, clock tree, SRAMs, flops, pins, abstract and scan chains
      - base
      - unchanged
-   * - Routing rule of ``delaynet_17_clk_nest``, the net from the
-       ``clk_nest`` root to the clock buffers of two key store SRAMs
-     - the tree's rule (default width, double spacing)
-     - wide (0.12 um on M4 and M5, 0.16 um on M6 and M7); the wires of every
-       net are routed again
+   * - Clock pins over 100 ps
+     - none needed (150 ps limit)
+     - none: the clock stage of the base feeds the key store SRAMs' clock
+       buffers through repeaters, so no clock pin ends a long tap net
+   * - Wires
+     - base
+     - every net routed again from the ECO's global route
 
 Every other limit, clock and budget is the same in both steppings.
-Stepping B is not signed off yet (README, Closed and open), and its views
-have not been built.
+Stepping B's figures come from run 9_stepping_b, attempt e, signed off with
+SIGNOFF PASS: setup +13.8 ps at SS, hold +1.2 ps at FF with 10 ps of
+uncertainty, worst slew 96.9 ps, 286 cells added and 21 moved against the
+base (0.67%), IR drop 1.49% on VDD and 1.57% on VSS. ``make views-b`` builds
+its views from that database and ``make views-check-b`` checks them (own
+check of ``make signoff``, which passed on run 9 at commit 7d5a442). Of the
+78 port and insertion figures that the views check prints for each set,
+stepping B's differ from stepping A's by at most 6.9 ps (core issue hold at
+SS, later in B); clk_nest's latest insertion at SS is 341.8 ps against
+344.4 ps. Integration should read stepping B's own views rather than take
+stepping A's.
 
 Estimates
 ---------

@@ -77,3 +77,101 @@ Attempt e: kept drivers from 80 ps
 The repair now takes nets whose driver it must keep (a flop, a macro or a
 port) from 80 ps rather than 90 ps, and buffers them beside the driver as
 before (commit 1153c02).
+
+.. code-block:: text
+
+   [INFO FLW-0082] data slews pass 3: 134 nets with pins over 90 ps at SS, 0 drivers resized
+   [INFO FLW-0093] 142 nets of kept drivers between 80 and 90 ps at SS
+   [INFO FLW-0083] 276 nets buffered beside their drivers
+   [INFO FLW-0091] buffer sizing pass 1: worst load pin 85.0 ps on the placement estimate, 0 buffers one size up
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   [INFO FLW-0084] 286 cells added, 21 moved, 332 of the rest resized; 1324 nets touched
+   5_1_repair 240 s, 5_2_route 2366 s (0 violations after 9 passes), 5_3_vt 86 s, 6_final 133 s
+
+The route read +13.8 ps of setup at SS and +5.1 ps of hold at FF on the
+flow's extraction; the threshold stage took two slew drivers one flavour
+faster, and the final stage's worst pin read 96.9 ps against 100.
+
+The whole ``signoff run signoff/cfc_b.toml --record -j 12`` at commit
+1153c02 (with the run records of this commit not yet committed) read it and
+wrote the cfc_b rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   slack setup/func/SS | 0.013836 ns (at least 0), u_tree.fifo_payload[84]_reg/QN to u_tree.tie_hot[1]_reg/D
+   slack hold/func/FF | 0.001229 ns (at least 0), iss_count[7] to u_control.ld_count[7]_reg/D
+   slack setup/shift/SS | 0.39454 ns (at least 0), u_ahb.hold_wdata[0]_reg/QN to u_ahb.cfg_stride[9]_reg/D
+   electrical slew/func/SS | 0 pins over; worst _47547_/B 0.09693 ns (at most 0.1)
+   electrical slew/func/FF | 0 pins over; worst _39756_/A1 0.08712 ns (at most 0.1)
+   clocks slew/func/TT | 39.057 ps (at most 60), u_tree.g_level3[0].node[37]_reg/CLK; 0 of 5803 pins over
+   frozen ports, logic, clock_tree, pins, pin_order, outline | 0 changes
+   goals eco_changed_pct | 0.67143 (at most 3)
+   ir drop/VSS | 1.5724 % (at most 3)
+   figures: cells_added=286 cells_moved=21 cells_resized=500 placed_cells=45723 cell_area_um2=6230.97 power_mw=62.39
+   SIGNOFF PASS cfc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base (run 9, stepping B's limits)
+     - exposure estimate (``make reports``)
+     - after the ECO (attempt e, sign-off)
+   * - hold at FF, 10 ps uncertainty
+     - no endpoint below zero (own report)
+     - no hold buffer needed
+     - +1.2 ps; the repair added 10 hold buffers
+   * - data pins over 100 ps at SS
+     - 677, worst 127.4 ps
+     - 206 drivers one size up
+     - none, worst 96.9 ps
+   * - setup at SS
+     - +14.6 ps
+     - not estimated
+     - +13.8 ps
+   * - cells added or moved
+     - 
+     - 206 of 45,437 (0.45%)
+     - 307 of 45,723 (0.67%)
+
+The estimate and sign-off count different things. The estimate counts each
+driver of a pin over 100 ps once, as a resize. Sign-off's share counts added
+and moved cells only ((286 + 21) / 45,723), and leaves the 500 resized cells
+out. The ECO added more than the estimate foresaw for two reasons. The
+repair works to 90 ps, and to 80 ps behind a flop, macro or port, so that
+the full reroute keeps a margin, which takes in 622 nets rather than 206.
+And a driver that sizing can't reach, a flop above all, gets a buffer, an
+added cell, where the estimate counts a resize.
+
+ECO check and reports of attempt e
+----------------------------------
+
+``make -j2 signoff THREADS=8`` on a clean checkout of commit 7d5a442 reused
+the databases by their content stamps, ran both sign-offs again (cfc_b:
+SIGNOFF PASS, 29 passed, record compared with the new rows) and the own
+checks of cfc_b, which all passed:
+
+.. code-block:: text
+
+   registers and macros: 5847 in the base, all unchanged in master and place
+   cells: 45723 placed, 286 added, 21 moved, 500 resized
+   added or moved: 307 of 45723 (0.67%, limit 3.0%, judged by sign-off)
+   hold buffers: 5140, 374.71 of 6230.97 um2 of cells (6.01%, limit 8.0%)
+   hold buffers added by the ECO: 10, 0.73 um2 (0.01%)
+   eco_budget: PASS
+   scan_flush: 12 of 12 chains pass, 34 s
+   hold ff func_b: 0 endpoints below zero, worst -
+   transition func_b: 0 pins over 100 ps, worst -
+   utilization: 57.6 % (cells, taps and macros over the L core)
+   vt_share cfc.odb: 45723 cells, LVT 18612, RVT 25364, SLVT 1747 (3.8%, limit 25%)
+   clock clk_nest ss: 5724 registers, insertion 334.2 ps (310.8 to 366.1), skew 55.3 ps
+   macro branch clk_nest ss: 11 fakerams, insertion 289.9 ps (229.0 to 341.5), 44.3 ps ahead of the registers
+   views: done, every check passed
+
+The hold buffers are 6.01% of the cell area, nearly all the base's own
+(its routed-database repair works to a 15 ps hold margin); the ECO added
+10. Attempts on stepping B: a to c on run 8 (runs/8_stepping_b.rst), d and
+e on run 9; e is signed off.

@@ -274,3 +274,27 @@ without taps. The record of each run is in the file of its name.
      - 57.4% (own report)
      - 45,437 placed
      - 3.8%
+   * - 9_stepping_b (d)
+     - d4a5379
+     - stepping B ECO, final (sign-off, inside make signoff)
+     - +15.2
+     - 0
+     - met, +4.3 ps at FF with 10 ps
+     - 0
+     - 0, sign-off
+     - 6,214 of standard cells (sign-off)
+     - not reported
+     - 45,580 placed (143 added, 13 moved)
+     - not reported
+   * - 9_stepping_b (e)
+     - 1153c02
+     - stepping B ECO, final (sign-off with --record)
+     - +13.8
+     - 0
+     - met, +1.2 ps at FF with 10 ps
+     - 0
+     - 0, sign-off
+     - 6,231 of standard cells (sign-off)
+     - see runs/9_stepping_b.rst
+     - 45,723 placed (286 added, 21 moved)
+     - see runs/9_stepping_b.rst

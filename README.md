@@ -31,8 +31,8 @@ run signoff/cfc_b.toml --record` with SIGNOFF PASS, and its figures are in
 runs/signoff.csv. The ECO added 286 cells and moved 21 (0.67% of 45,723,
 against 3%), kept the clock tree, flops, macros, pins and logic as sign-off's
 frozen check reads them, and met hold at FF with 10 ps of uncertainty
-(+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps). Release 1.0:
-see Closed and open.
+(+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps). Release 1.0 is
+commit 7d5a442 (Closed and open).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -56,12 +56,12 @@ extracted parasitics, 5% derates and 10% on the macros.
 | max transition | 150 ps (B: 100 ps) | met, worst 127.4 ps | met, worst 96.9 ps (clock pins included) |
 | clock transition | 60 ps | met, worst 38.5 ps at TT | met, worst 39.1 ps at TT |
 | ECO share (B) | at most 3% of instances added or moved | - | 0.67% (286 added, 21 moved of 45,723), sign-off goal |
-| hold buffers (B, own script) | under 8% of cell area | - | @@B_HOLDBUF@@ |
+| hold buffers (B, own script) | under 8% of cell area | - | 6.01% (5,140 hold buffers, 374.7 of 6,231.0 um2; 10 added by the ECO), `make eco-check` |
 | frozen against the base (B) | ports, logic, clock tree, pins, pin order, outline | - | 0 changes in each, sign-off |
-| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | @@B_SLVT@@ |
-| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | @@B_SKEW@@ |
+| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | 3.8% (1,747 of 45,723), `make reports` |
+| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | clk_nest 55.3 ps skew, 334.2 ps insertion at SS; fakerams 44.3 ps ahead |
 | stepping B exposure (own script) | 3% of instances, 8% of cell area | 206 instances (0.45%), 36.2 um2 (0.58%); no hold endpoint at FF with 10 ps, 677 data pins over 100 ps | - |
-| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | @@B_UTIL@@ |
+| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | 57.6% of the L core |
 | cells | planned about 50,000 instances, ceiling 100,000 | 45,437 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | 45,723 placed standard cells and 11 macros |
 | outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | same |
 | routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker (every net routed again) |
@@ -82,42 +82,58 @@ extracted parasitics, 5% derates and 10% on the macros.
 Closed: the specification and review table, the Murphi models, the Python
 reference model, the full RTL with all 11 macros, the self-checking
 testbench with coverage and mutants, the testbench at KEY_BYTES = 64 (`make
-bench-64`), the constraints of both modes, the flow from synthesis to GDS
-with the repair and threshold stages on the routed database, the own reports
-and checks, `make signoff`, and sign-off of stepping A (run 8_route). After
-the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
+bench-64`), the constraints of both modes and both steppings, the flow from
+synthesis to GDS with the repair and threshold stages on the routed
+database, the stepping B ECO (eco/), the own reports and checks, the views
+of both steppings and the integration notes, `make signoff`, and sign-off of
+stepping A (run 9_route) and stepping B (run 9_stepping_b, attempt e).
+After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
 failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
-formal/. signoff/pending holds only stepping B's two rows.
+formal/. signoff/pending is empty.
 
-Open:
-- stepping B (above, and signoff/pending): the cause is in the base's clock
-  stage, which drives the two key store fakerams' clock buffers from the
-  root over one 180 um net; the ECO keeps every clock cell.
-- a clean `make -j2 signoff THREADS=8` from an empty build folder (it now
-  builds and signs both levels, about 5.5 hours) and release 1.0
-  (`make release`); the views of stepping B.
+Release 1.0 is commit 7d5a442 (tag `release-1.0`): on a clean checkout of
+it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
+own check passing, and `make release` gave SIGNOFF PASS at both levels
+(runs/release_1.0.rst). Its build folder was run 9's: the base came from an
+empty folder at commit d4a5379 and the ECO's stages ran again at commit
+1153c02, and the stages' content stamps found nothing to rebuild.
 
 Other open items:
-- the clock stage is slow (51 minutes in run 8, 78 in run 5): about 33 minutes to build
-  and balance the trees, and setup repair moves that cost about 3 s each, so
-  setup repairs are bounded. A probe traced the cost to the paths that clock
-  reconvergence pessimism removal keeps at each timing point. At global
-  route, a first pass with it turned off, buffer removal skipped and a last
-  setup pass after the slew repair took 23 instead of 29 minutes and ended
-  6 ps better; it is not in the flow. -max_iterations does not stop at its
-  count, since every remaining failing endpoint still gets one move.
+- the full rebuild from an empty build folder ran at commit d4a5379 (run 9:
+  base to GDS, stepping A signed off, stepping B attempt d). The two later
+  commits changed the ECO's repair and the records, so at the release commit
+  the base's stages were taken from that build by their content stamps and
+  only the ECO's stages ran again; no empty-folder build of the release
+  commit itself has run. At a fixed thread count the base rebuilds byte for
+  byte (run 8's final database, runs/8_route.rst), which was not checked
+  again on this machine.
+- stepping B's hold at FF is met by 1.2 ps at sign-off, with the 10 ps of
+  uncertainty; the slack is thin, and sign-off's figure is the only one
+  that judges it.
+- the clock stage takes 28 minutes on this machine (51 in run 8 on the
+  former one): about half to build and balance the trees, and setup repair
+  moves that cost about 3 s each, so setup repairs are bounded. A probe
+  traced the cost to the paths that clock reconvergence pessimism removal
+  keeps at each timing point. At global route, a first pass with it turned
+  off, buffer removal skipped and a last setup pass after the slew repair
+  took 23 instead of 29 minutes and ended 6 ps better; it is not in the
+  flow. -max_iterations does not stop at its count, since every remaining
+  failing endpoint still gets one move.
 - weaknesses known from probes and reasoning, not yet answered by a test:
   the tree, output and key fetch targets have no same-unit ERRINJ rewrite
   case (the compare unit has one); the step loop's registers lie 20 to 80 um
-  from the fakerams they address (runs/7_route.rst); the clock stage places
-  each fakeram's clock buffer at the fakeram and leaves a long tap net, whose
-  input slew reached 168 to 191 ps at global route; the Murphi merge-step
+  from the fakerams they address (runs/7_route.rst); the Murphi merge-step
   model leaves out the flop levels, merge start, abort, reset and the L2 and
-  FIFO errors (model/README.rst); clk_nest's skew at SS grew from 55.7 ps
-  after the clock stage to 86.2 ps after the routed-database repair and
-  reroute in run 8, for a cause not yet separated (runs/8_route.rst).
+  FIFO errors (model/README.rst); in run 8 clk_nest's skew at SS grew from
+  55.7 ps after the clock stage to 86.2 ps after the routed-database repair,
+  for a cause not separated (runs/8_route.rst); run 9, whose repair resized
+  no clock buffer, ended at 57.4 ps.
+- the locked limits apply stepping B's 100 ps maximum transition to every
+  pin that sign-off times, clock pins included, where the specification
+  names data nets. Run 9's clock stage keeps clock pins under it, so
+  nothing is waived for it.
 - the limits add each fakeram's macro power to its Liberty power, about
   twice the macro power of the specification; IR drop passes with it.
 - the KEY_BYTES = 64 build (8 macros) synthesizes to 31,408 cells, against
@@ -138,7 +154,7 @@ project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, the outline and throughput goals through `signoff`, model self-test, four-state check, proof of the fifo_empty mutant, flow through detailed placement, early sign-off, floorplan check, each with its failing case where it has one |
-| `make -j2 signoff THREADS=8` | rebuilds cfc to GDS and stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml and signoff/cfc_b.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports); it fails unless both verdicts are SIGNOFF PASS and every own check passes (about 5.5 hours from an empty build folder) |
+| `make -j2 signoff THREADS=8` | rebuilds cfc to GDS and stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml and signoff/cfc_b.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports); it fails unless both verdicts are SIGNOFF PASS and every own check passes (about four hours from an empty build folder in run 9) |
 | `make release` | after `make signoff`: `signoff run --release` on both levels side by side |
 | `make place` | synthesis, floorplan, scan, placement into build/cfc/ |
 | `make final` | clock trees, routing, the routed-database repair and threshold swaps, fill, final database, DEF, netlist and GDS |
