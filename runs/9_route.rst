@@ -77,8 +77,9 @@ Four key store macros hang on ``delaynet_17_clk_nest`` (run 8's long net)
 and two parity macros on ``clknet_1_0__leaf_clk_nest``, each through its own
 repeater; one repeater moved one tap up for hold. A probe of the global route
 (``estimate_parasitics -global_routing``, SS) read the repeaters' inputs at
-51.6 to 57.5 ps and the macro buffers' inputs at 12.9 to 42.2 ps; the README
-of run 8 names 168 to 191 ps for those inputs at global route. The macro
+51.6 to 57.5 ps and the macro buffers' inputs at 12.9 to 42.2 ps; an
+earlier probe, listed among the README's weaknesses until this run, read
+168 to 191 ps at those inputs at global route without the repeaters. The macro
 buffers' outputs, into the SRAMs' clock pins, read 58.6 to 86.4 ps there.
 
 Sign-off
