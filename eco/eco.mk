@@ -1,4 +1,4 @@
-.PHONY: stepping-b signoff-b eco-check eco-check-case
+.PHONY: stepping-b signoff-b eco-check eco-check-case eco-report
 
 # Stepping B is an ECO on the routed base in $(BUILD). Its stages follow the
 # base's: a stamp of the inputs' content, then the stage itself.
@@ -8,19 +8,41 @@ SHIFT_B_SDC ?= constraints/shift_b.sdc
 
 stepping-b: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(BUILD_B)/6_final.v $(BUILD_B)/6_final.spef $(BUILD_B)/6_final.sdc
 
-# slew, hold and setup repair on the base, legalization, global route
+# slew, hold and setup repair on the base, and legalization; the touched
+# nets lose their wires. A net over the selection target on the base's wires
+# is repaired, and a net that the repair changes is repaired to the slew
+# target (eco/repair.tcl).
+ECO_SELECT_TARGET ?= 90
+ECO_SLEW_TARGET   ?= 90
+
 $(BUILD_B)/repair.stamp: $(BUILD)/6_final.odb eco/repair.tcl flow/settings.tcl flow/wire_rc.tcl $(FUNC_SDC) $(FUNC_B_SDC) FORCE
+	$(call stamp,SELECT_TARGET=$(ECO_SELECT_TARGET) SLEW_TARGET=$(ECO_SLEW_TARGET))
+
+$(BUILD_B)/5_1_repair.odb $(BUILD_B)/5_1_repair.touched &: $(BUILD_B)/repair.stamp
+	$(call run,env ODB_IN=$(BUILD)/6_final.odb SPEF_IN=$(BUILD)/6_final.spef SDC_FILE=$(FUNC_B_SDC) \
+	  SELECT_TARGET=$(ECO_SELECT_TARGET) SLEW_TARGET=$(ECO_SLEW_TARGET) ODB_OUT=$(BUILD_B)/5_1_repair.odb $(OPENROAD) eco/repair.tcl,5_1_repair)
+
+# global and detailed route of the touched nets, every other net keeping the
+# base's wires
+OPENROAD_PY := openroad -python -exit -no_init
+
+$(BUILD_B)/route.stamp: $(BUILD_B)/5_1_repair.odb eco/route.py eco/wires.py flow/settings.tcl flow/wire_rc.tcl $(FUNC_B_SDC) FORCE
 	$(call stamp,)
 
-$(BUILD_B)/5_1_repair.odb: $(BUILD_B)/repair.stamp
-	$(call run,env ODB_IN=$(BUILD)/6_final.odb SPEF_IN=$(BUILD)/6_final.spef SDC_FILE=$(FUNC_B_SDC) ODB_OUT=$@ $(OPENROAD) eco/repair.tcl,5_1_repair)
+ROUTE_ENV = TOUCHED=$(@D)/5_1_repair.touched SDC_FILE=$(FUNC_B_SDC) THREADS=$(THREADS)
 
-# detailed route of the touched nets
-$(BUILD_B)/route.stamp: $(BUILD_B)/5_1_repair.odb eco/route.tcl flow/settings.tcl FORCE
-	$(call stamp,)
+$(BUILD_B)/5_2_route_pass1.odb: $(BUILD_B)/route.stamp
+	$(call run,env ODB_IN=$(@D)/5_1_repair.odb ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass1)
 
-$(BUILD_B)/5_2_route.odb: $(BUILD_B)/route.stamp
-	$(call run,env ODB_IN=$(@D)/5_1_repair.odb ODB_OUT=$@ $(OPENROAD) eco/route.tcl,5_2_route)
+# two more sessions, each routing the held nets whose wires stood in the
+# previous pass's markers, with the touched nets in those markers
+$(BUILD_B)/5_2_route_pass2.odb: $(BUILD_B)/5_2_route_pass1.odb
+	$(call run,env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass1_drc.rpt PREVIOUS_ROUTED=$(@D)/5_2_route_pass1.routed PASS=pass2 \
+	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass2)
+
+$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_route_pass2.odb
+	$(call run,env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass2_drc.rpt PREVIOUS_ROUTED=$(@D)/5_2_route_pass2.routed PASS=pass3 \
+	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass3)
 
 # faster thresholds on what the route left, as the base's threshold stage,
 # with stepping B's slew limit; the swaps are applied to the routed database
@@ -60,6 +82,17 @@ eco-check:
 	env ODB_IN=$(ECO_ODB) OUT=$(ECO_CHECK)/eco_cells.txt $(OPENROAD) scripts/eco_cells.tcl > $(ECO_CHECK)/eco_cells.log 2>&1 \
 	  || { tail -3 $(ECO_CHECK)/eco_cells.log; exit 1; }
 	tclsh scripts/eco_budget.tcl $(ECO_CHECK)/base_cells.txt $(ECO_CHECK)/eco_cells.txt | tee $(ECO_CHECK)/eco_budget.rpt
+	env BASE_ODB=$(BASE_ODB) ECO_ODB=$(ECO_ODB) OUT=$(ECO_CHECK)/clock_wires.rpt $(OPENROAD_PY) scripts/clock_wires.py > $(ECO_CHECK)/clock_wires.log 2>&1 \
+	  || { grep FAIL $(ECO_CHECK)/clock_wires.log | head -5; tail -3 $(ECO_CHECK)/clock_wires.log; exit 1; }
+	tail -1 $(ECO_CHECK)/clock_wires.rpt
+
+# the ECO's report: its limits with the figures before and after, from the
+# sign-offs, the reports and the ECO check of both steppings
+eco-report:
+	@mkdir -p $(ECO_CHECK)
+	python3 scripts/eco_report.py $(BUILD) $(BUILD_B) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_b > $(ECO_CHECK)/eco_report.rpt \
+	  || { tail -1 $(ECO_CHECK)/eco_report.rpt; exit 1; }
+	cat $(ECO_CHECK)/eco_report.rpt
 
 # the check must fail on each bad input
 ECO_CASES := $(ECO_CHECK)/cases
@@ -77,6 +110,12 @@ eco-check-case:
 	grep -q 'eco_budget: FAIL hold buffer area over budget' $(ECO_CASES)/hold.log
 	! tclsh scripts/eco_budget.tcl tests/cases/eco_cells_base.txt tests/cases/eco_cells_cut.txt > $(ECO_CASES)/cut.log 2>&1
 	grep -q 'eco_budget: FAIL .*not a complete cell list' $(ECO_CASES)/cut.log
+	env ODB_IN=$(ECO_ODB) ODB_OUT=$(ECO_CASES)/clock_wire.odb $(OPENROAD) tests/cases/eco_clock_wire.tcl > $(ECO_CASES)/clock_wire.change.log 2>&1
+	! env BASE_ODB=$(BASE_ODB) ECO_ODB=$(ECO_CASES)/clock_wire.odb OUT=$(ECO_CASES)/clock_wire.rpt $(OPENROAD_PY) scripts/clock_wires.py > $(ECO_CASES)/clock_wire.log 2>&1
+	grep -q 'clock_wires: FAIL clock net .* differs: ' $(ECO_CASES)/clock_wire.rpt
+	grep -q 'clock_wires: FAIL 1 clock nets differ' $(ECO_CASES)/clock_wire.rpt
+	! python3 scripts/eco_report.py $(BUILD) $(ECO_CASES)/missing build/signoff/$(DESIGN) build/signoff/$(DESIGN)_b > $(ECO_CASES)/report.log 2>&1
+	grep -q 'eco_report: FAIL cannot read' $(ECO_CASES)/report.log
 	@echo "eco-check-case: the check failed on every bad input"
 
 # hand-off views of stepping B, as the base's
@@ -93,7 +132,8 @@ $(BUILD_B)/logs/signoff.status: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(
 	{ $(MAKE) --no-print-directory -j1 -k eco-check views-b views-check-b THREADS=$(SIGNOFF_THREADS) || status=fail; \
 	  $(MAKE) --no-print-directory -j1 scan-flush THREADS=$(SIGNOFF_THREADS) BUILD=$(BUILD_B) SCAN_REPORT=$(BUILD)/logs/3_2_gplace.log || status=fail; \
 	  $(MAKE) --no-print-directory -j1 reports THREADS=$(SIGNOFF_THREADS) REPORTS=$(BUILD_B)/reports FINAL_ODB=$(BUILD_B)/6_final.odb \
-	    FINAL_SPEF=$(BUILD_B)/6_final.spef FUNC_SDC=$(FUNC_B_SDC) SHIFT_SDC=$(SHIFT_B_SDC) || status=fail; } > $(BUILD_B)/logs/own_checks.log 2>&1; \
+	    FINAL_SPEF=$(BUILD_B)/6_final.spef FUNC_SDC=$(FUNC_B_SDC) SHIFT_SDC=$(SHIFT_B_SDC) || status=fail; \
+	  $(MAKE) --no-print-directory -j1 eco-report || status=fail; } > $(BUILD_B)/logs/own_checks.log 2>&1; \
 	if [ $$status = fail ]; then echo "$(DESIGN)_b not signed off, own checks in $(BUILD_B)/logs/own_checks.log"; fi; \
 	echo $$status > $@
 

@@ -115,15 +115,17 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
-
 # data slews, by driver size first
-# The list is taken at a lower limit than the SDC's, because the routes of
-# the nets that the ECO changes are only estimated here, and the route stage
-# routes every net again. At 95 ps, run 8's ECO left one net at 104 ps after
-# the route (112.7 ps on the base, a BUFx5 sized once and then read under
-# 95 ps on the base's wires), so the target keeps 10 ps for the new routes.
-set slew_target 90
+# Two targets. A net whose pins read over the selection target on the base's
+# wires is repaired; every other net keeps its wires through the ECO, so
+# its slews change only by the coupling of new wires beside it and by the
+# slews at its driver's inputs. A net that the repair changes is routed
+# again, and its new route is only estimated here, so it is repaired down
+# to the lower slew target. Both are 90 ps (eco/eco.mk) until the touched
+# nets' layers are mended: runs/9_stepping_b.rst, attempt j.
+set select_target $::env(SELECT_TARGET)
+set slew_target $::env(SLEW_TARGET)
+set repaired {}
 proc slew_nets {limit} {
   set_max_transition $limit [current_design]
   with_output_to_variable report {report_check_types -max_slew -violators}
@@ -164,10 +166,30 @@ proc next_size {master} {
   return NULL
 }
 set faster {R L L SL}
-proc size_drivers {limit} {
+# the nets to repair: over the selection target, or changed by the repair
+# and over the slew target
+proc selected_nets {} {
+  global repaired select_target slew_target
+  set nets [slew_nets $select_target]
+  dict for {net sta_net} [slew_nets $slew_target] {
+    if {[dict exists $repaired $net]} {
+      dict set nets $net $sta_net
+    }
+  }
+  return $nets
+}
+proc mark_repaired {inst} {
+  global repaired
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set repaired [$iterm getNet] 1
+    }
+  }
+}
+proc size_drivers {} {
   global frozen faster
   set db [ord::get_db]
-  set nets [dict keys [slew_nets $limit]]
+  set nets [dict keys [selected_nets]]
   set resized 0
   foreach net $nets {
     set driver [$net getFirstOutput]
@@ -182,15 +204,16 @@ proc size_drivers {limit} {
     }
     if {$next ne "NULL"} {
       $inst swapMaster $next
+      mark_repaired $inst
       incr resized
     }
   }
   return [list [llength $nets] $resized]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
-  lassign [size_drivers $slew_target] nets resized
+  lassign [size_drivers] nets resized
   read_base_parasitics
-  utl::info FLW 82 "data slews pass $pass: $nets nets with pins over $slew_target ps at SS, $resized drivers resized"
+  utl::info FLW 82 "data slews pass $pass: $nets nets over $select_target ps, or changed and over $slew_target ps, at SS; $resized drivers resized"
   if {!$resized} {
     break
   }
@@ -198,29 +221,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 report_state "after driver sizing"
 
 # slews that sizing cannot reach
-# A net still over the target, driven by a flop, a macro, a port or a cell
-# at its largest size, takes a buffer beside its driver. The buffer drives
-# the old net, so that the base's parasitics of the long wire stay true,
-# and the driver takes a new short net. A port keeps its net, so there
-# the buffer goes behind the port instead.
-# Such a driver is kept by every later stage too, the threshold stage
-# included, so these nets are buffered from a lower target. On run 9 two
-# scan nets from flops read 86.7 and 88.4 ps on the base, under the 90 ps
-# target, and 101.7 and 100.1 ps after the reroute.
-set kept_target 80
+# A net still to repair, driven by a flop, a macro, a port or a cell at its
+# largest size, takes a buffer beside its driver. The buffer drives the old
+# net, so that the base's parasitics of the long wire stay true, and the
+# driver takes a new short net. A port keeps its net, so there the buffer
+# goes behind the port instead.
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set dbu [$block getDbUnitsPerMicron]
 set buffers 0
-set slew_list [slew_nets $slew_target]
-set kept_nets 0
-dict for {net sta_net} [slew_nets $kept_target] {
-  set driver [$net getFirstOutput]
-  if {![dict exists $slew_list $net] && ($driver eq "NULL" || [dict exists $frozen [$driver getInst]])} {
-    dict set slew_list $net $sta_net
-    incr kept_nets
-  }
-}
-utl::info FLW 93 "$kept_nets nets of kept drivers between $kept_target and $slew_target ps at SS"
+set slew_list [selected_nets]
 dict for {net sta_net} $slew_list {
   incr buffers
   set driver [$net getFirstOutput]
@@ -229,6 +238,7 @@ dict for {net sta_net} $slew_list {
     insert_buffer -net $sta_net -buffer_cell [$buffer_master getName] \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name slew_buffer_$buffers -net_name slew_net_$buffers
+    mark_repaired [$block findInst slew_buffer_$buffers]
     continue
   }
   set box [$driver getBBox]
@@ -241,6 +251,7 @@ dict for {net sta_net} $slew_list {
   [$buffer findITerm Y] connect $net
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  mark_repaired $buffer
 }
 utl::info FLW 83 "$buffers nets buffered beside their drivers"
 
@@ -251,7 +262,7 @@ utl::info FLW 83 "$buffers nets buffered beside their drivers"
 # over 100 ps on such nets. The buffers are therefore sized on the placement
 # estimate, the next size up while a load pin is over the target.
 set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
-set buffer_target 90
+set buffer_target $slew_target
 for {set pass 0} {$pass < [llength $buffer_sizes]} {incr pass} {
   estimate_parasitics -placement
   set grown 0
@@ -280,8 +291,8 @@ for {set pass 0} {$pass < [llength $buffer_sizes]} {incr pass} {
   }
 }
 read_base_parasitics
-lassign [size_drivers $slew_target] nets resized
-utl::info FLW 82 "data slews after buffering: $nets nets with pins over $slew_target ps at SS, $resized drivers resized"
+lassign [size_drivers] nets resized
+utl::info FLW 82 "data slews after buffering: $nets nets over $select_target ps, or changed and over $slew_target ps, at SS; $resized drivers resized"
 report_state "after the slew repair"
 report_check_types -max_slew -violators
 
@@ -368,7 +379,7 @@ utl::info FLW 84 "$added cells added, $moved moved, $resized of the rest resized
 # clock pins under it (flow/cts.tcl, long taps). A wide rule on such a net
 # was tried on run 8 and left two M4 spacing markers after the reroute
 # (runs/8_stepping_b.rst, attempt c).
-set_max_transition $slew_target [current_design]
+set_max_transition $select_target [current_design]
 with_output_to_variable report {report_check_types -max_slew -violators}
 set_max_transition 100 [current_design]
 foreach line [split $report "\n"] {
@@ -381,13 +392,16 @@ foreach line [split $report "\n"] {
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-    utl::warn FLW 92 "clock pin $name is over the $slew_target ps target on [$net getName]; the ECO keeps clock cells and wires"
+    utl::warn FLW 92 "clock pin $name is over the $select_target ps target on [$net getName]; the ECO keeps clock cells and wires"
   }
 }
 
 # wires
-# The touched nets lose their wires, and the incremental global route gives
-# them new guides; the route stage decides what else is routed again.
+# The touched nets lose their wires, and every other net keeps the base's.
+# No incremental global route runs here: ending one takes the wires off
+# every net it marked, which on run 9 were 1,582 nets, among them nets whose
+# cells changed only their threshold flavour. The route stage routes the
+# touched nets, globally and in detail, among the kept wires.
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -397,7 +411,12 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 89 "$destroyed touched nets lose their wires, the rest keep theirs"
-global_route -end_incremental
+set channel [open ${stem}.touched w]
+puts $channel "# nets touched by the ECO's repair: pins changed, or a cell on them new, moved or resized"
+foreach name [lsort [dict keys $touched]] {
+  puts $channel $name
+}
+close $channel
 global_connect
 
 write_db $::env(ODB_OUT)

@@ -2,12 +2,12 @@ include = "signoff/cfc_b.limits.toml"
 design = "design.json"
 
 [vars]
-odb = "build/cfc_b/6_final.odb"
+eco = "build/cfc_b"
 
 [files]
 synth = "build/cfc/1_synth.v"
-odb = "$odb"
-gds = "build/cfc_b/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 # The ECO starts from the routed base and may only add buffers and resize
 # cells, so the ports, the logic, the clock tree and the pins stay as they
@@ -21,6 +21,14 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 figure = "eco_changed_pct"
 value = "100 * (cells_added + cells_moved) / placed_cells"
 max = 3
+
+# The ECO routes the nets that its repair touched and the held nets whose
+# wires stood on a touched pin, both listed in build/cfc_b/5_2_route.routed
+# (1,043 and 9 on run 9's attempt j); every other net keeps the base's wires.
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
+max = 1052
 
 [[mode]]
 name = "func"
