@@ -5,7 +5,7 @@ The cfc block is delivered to chip integration as a hard macro with an
 L-shaped outline, and each of the processor's eight cores carries one. It
 comes in two revisions. Stepping A is the base layout. Stepping B is an ECO
 on that layout with tighter hold and transition limits, and keeps the RTL,
-the clock tree, the macros, the flops and the pins of stepping A. The ports
+the clock tree's cells, the macros, the flops and the pins of stepping A. The ports
 and registers are specified in the interface specification, and the design
 in the block specification.
 
@@ -347,7 +347,7 @@ them.
    * - Layout, netlist, SPEF and timing models
      - base
      - base with added and resized buffers and cells
-   * - RTL, clock tree, SRAMs, flops, pins, abstract and scan chains
+   * - RTL, clock tree cells, SRAMs, flops, pins, abstract and scan chains
      - base
      - unchanged
    * - Clock pins over 100 ps
@@ -356,7 +356,11 @@ them.
        buffers through repeaters, so no clock pin ends a long tap net
    * - Wires
      - base
-     - every net routed again from the ECO's global route
+     - release 1.0: every net routed again from the ECO's global route, so
+       the clock tree keeps its cells but not its wires (on attempt e, 581
+       of 789 clock nets have other shapes than the base's); the ECO that
+       keeps the base's wires on every untouched net is not signed off yet
+       (runs/9_stepping_b.rst, attempts f to j)
 
 Every other limit, clock and budget is the same in both steppings.
 Stepping B's figures come from run 9_stepping_b, attempt e, signed off with

@@ -175,3 +175,165 @@ The hold buffers are 6.01% of the cell area, nearly all the base's own
 (its routed-database repair works to a 15 ps hold margin); the ECO added
 10. Attempts on stepping B: a to c on run 8 (runs/8_stepping_b.rst), d and
 e on run 9; e is signed off.
+
+Keeping the base's wires: attempts f to j
+-----------------------------------------
+
+Attempts d and e routed every net of the block again from guides, so
+stepping B kept the base's clock cells but not its clock wiring: in attempt
+e, 24,098 nets had other wires than the base's, against the 1,324 nets that
+the repair touched. Attempts f to j make the route stage an ECO that keeps
+the wires of every net the repair did not touch (eco/route.py):
+
+- the repair no longer runs an incremental global route, since ending one
+  takes the wires off every net it marked (1,582 nets in attempt e, among
+  them nets whose cells changed only their threshold flavour), and it
+  writes the touched nets to ``5_1_repair.touched``;
+- for the routing only, every other net is made special, with the exact
+  shapes of its wire as special wires, and its wire is detached; the global
+  and detailed routers then see those nets as fixed shapes. Afterwards each
+  held net gets its own wire object back, unchanged. The decoder
+  (eco/wires.py) checks each held wire's decoded length against the
+  database's;
+- ``scripts/clock_wires.py`` compares every clock net's shapes and vias, by
+  layer, between the base and the ECO (``make eco-check``). On attempt e's
+  database it fails: 581 of the 789 clock nets differ. It also fails on a
+  test database whose first clock net has one wire replaced
+  (``tests/cases/eco_clock_wire.tcl``, ``make eco-check-case``).
+
+Each attempt's cause and fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Attempt
+     - What ran and what it read
+     - Cause found, and the next attempt's fix
+   * - f
+     - repair of commit 1153c02 (1,324 touched nets); held wires special,
+       global route without timing. The detailed router started with 4,639
+       markers and still had 51 after its 16th iteration (29 M6 shorts, 14
+       M2 shorts); stopped
+     - the global router takes no capacity for special signal wires, so
+       the guides ran through tracks that held wires fill. Fix: the held
+       shapes on M2 to M7 stand as obstructions while the global router
+       runs (519,538 of them), and are removed before detailed routing
+   * - g
+     - same repair. 3,469 markers at the start, 18 from the 6th iteration
+       to the 19th (M2 shorts and end-of-line rules), stopped. All of them
+       paired a touched net with a held one, and 20 of the 22 distinct
+       sites were pins of new, resized or moved cells. A 5-iteration probe
+       then crashed as the router wrote access points back
+       (``dbITerm::setAccessPoint``)
+     - pins whose vias land on held wires can't be mended by more
+       iterations; the crash comes from a mixed access-point catalog (the
+       base's points beside resized cells, whose index a master swap
+       clears). Fix: the catalog is cleared before routing; the first pass
+       stops after 8 iterations, and a second session rips up the held
+       nets in its markers (blockers) and routes them with the touched nets
+       there
+   * - h
+     - repair of the new targets' code at 90 ps for both targets (1,043
+       touched nets, 143 cells added, 13 moved). First pass: 12 markers.
+       The second pass, run in the same session, routed nothing; run in a
+       session of its own it held one marker from the 7th iteration to the
+       39th; stopped. The first pass's extraction read touched nets' pins
+       up to 135 ps at SS (57 pins over 100 ps)
+     - the router runs once a session, so each pass is a session, and
+       later passes stop after 10 iterations (three passes in
+       ``eco/eco.mk``). The touched nets left the layers they had in the
+       base: a scan-chain net with 34 of its 61 um on M6 in the base had
+       37 of 65 um on M2
+   * - i
+     - as h, with the global route timing-driven as the base's (libraries
+       and stepping B's SDC loaded, ``-critical_nets_percentage 100
+       -resistance_aware``). The first pass's pins read up to 157 ps
+       (32 over 100 ps); the same scan net had 43 of 65 um on M2
+     - layer assignment by resistance did not bring the nets up. Fix: a
+       touched net whose route guides from the base still reach every pin
+       keeps them and sits out the global route (713 of the 1,043)
+   * - j
+     - as i with the base's guides. First pass (1,142 s, 8 threads): 12
+       markers, no held pin over 100 ps (worst 97.1 ps, the largest rise
+       on a held net +14.8 ps, from its driver's input), 28 touched pins
+       over 100 ps (worst 124.7 ps). Second pass (191 s): 9 blockers ripped
+       up and routed with 9 touched nets, 0 markers. Third pass: nothing to
+       route. The threshold stage took 10 drivers one flavour faster; the
+       final stage read 123.0 ps at ``_56324_/B`` (net ``net8832``)
+     - see below
+
+The slews were read with the flow's extraction of the first pass's
+database, stepping B's constraints, at SS, and compared per pin with the
+base's own parasitics (held nets) and with the repair's view (touched nets:
+the base's parasitics, and the placement estimate for new nets).
+
+Sign-off of attempt j
+^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/cfc_b.toml -j 12`` on attempt j's database. The ECO
+scripts are those of commit 588bf91, but for comments and the count in the
+route stage's line FLW-0105, which in the run counted the held
+nets too (45,995 where 330 nets were routed globally):
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS 13 pins over; worst _56324_/B 0.1215 ns (at most 0.1), _56293_/B 0.1213 ns
+   FAIL  routing      rules/Corner_Spacing/M2 83, M3 226, M4 6 (315 markers)
+   FAIL  drc          rule/M2.S.6 32, rule/M3.S.6 89 (corner-to-corner spacing); stock blocks have none
+   FAIL  record       eco_changed_pct 0.34226, recorded as 0.67144; eco_nets_rerouted not in runs/signoff.csv
+   PASS  frozen, equiv, slack (setup +12.5 ps at SS, hold +4.8 ps at FF with 10 ps), clocks, ir, lvs, goals
+   figures: nets_rerouted=975 cells_added=143 cells_moved=13 placed_cells=45580 cell_area_um2=6214.3
+   goals eco_nets_rerouted | 975 (at most 1324, the goal of the run's configuration; 1,052 nets were routed)
+   SIGNOFF FAIL cfc_b (not signed off): 26 passed; failed: routing, drc, electrical, record
+
+What the attempt kept: sign-off counted 975 rerouted nets against attempt
+e's 24,098, inside the 1,052 nets that the route stage routed (1,043
+touched by the repair, 9 blockers); every one of the 789 clock nets has the
+base's shapes and vias (``scripts/clock_wires.py``: PASS), and clk_nest's
+skew at SS reads 57.3 ps against the base's 57.4 ps (attempt e: 55.3 ps).
+Setup and hold pass with more hold margin than attempt e (+4.8 against
++1.2 ps), on fewer changed cells (0.34% against 0.67%).
+
+What it missed, and why:
+
+- 302 of the 315 routing markers pair a routed net with a held one, all of
+  them corner-to-corner spacing, which the kit's deck finds too (M2.S.6,
+  M3.S.6). The detailed router saw the held wires as special wires and did
+  not hold its new wires to the corner rule against them. 12 markers pair
+  two held nets and one two routed nets; their cause was not found.
+- 13 pins over 100 ps, on touched nets whose new routes run on lower
+  layers than the base's: ``net8832`` (pins to 121.5 ps at SS) had 44 of
+  its 94 um on M6 and 20 on M7 in the base and 49 of 88 um on M2 on the
+  first pass's database; 330 of the 1,043 touched nets had no base guides that reach every
+  pin and were routed globally.
+- The repair's targets stayed at 90 ps for both selection and repair: the
+  measurement that would set them apart (held nets' slews moved by at most
+  +14.8 ps here, from drivers' input slews on touched nets, not from their
+  own wires) needs the touched nets' layers mended first.
+
+Not run on attempt j: ``make eco-report`` (its run has the stepping B
+reports of attempt e in the build folder, since ``make reports`` was not
+run again; the script was seen to fail on a missing build folder), the scan
+flush, the views and ``make reports`` of stepping B. ``make eco-check``'s
+result on attempt j, at commit 588bf91:
+
+.. code-block:: text
+
+   registers and macros: 5847 in the base, all unchanged in master and place
+   cells: 45580 placed, 143 added, 13 moved, 498 resized
+   added or moved: 156 of 45580 (0.34%, limit 3.0%, judged by sign-off)
+   hold buffers: 5139, 374.63 of 6214.27 um2 of cells (6.03%, limit 8.0%)
+   hold buffers added by the ECO: 9, 0.66 um2 (0.01%)
+   eco_budget: PASS
+   clock_wires: 789 clock nets of the base compared, 0 of them without wires in the base
+   clock_wires: PASS every clock net's shapes and vias are as in the base
+
+The clock check's bad input (``tests/cases/eco_clock_wire.tcl`` on attempt
+j's database, as ``make eco-check-case`` runs it) failed as it must:
+``clock_wires: FAIL clock net clk_fab differs: ...`` and ``FAIL 1 clock
+nets differ or are missing``.
+
+Stepping B therefore stays as released in release 1.0 (attempt e, commit
+7d5a442); the held-wire ECO is the repository's stepping B flow from this
+commit on, and is not signed off.

@@ -298,3 +298,15 @@ without taps. The record of each run is in the file of its name.
      - see runs/9_stepping_b.rst
      - 45,723 placed (286 added, 21 moved)
      - see runs/9_stepping_b.rst
+   * - 9_stepping_b (j)
+     - 588bf91
+     - stepping B ECO keeping the base's wires, final (sign-off, not signed off: 13 pins over 100 ps, worst 121.5 ps)
+     - +12.5
+     - 0
+     - met, +4.8 ps at FF with 10 ps
+     - 0 (global route of the touched nets)
+     - 315 corner-spacing markers, sign-off
+     - 6,214 of standard cells (sign-off)
+     - not reported
+     - 45,580 placed (143 added, 13 moved; 975 nets rerouted)
+     - not reported

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7d5a442 (tag ``release-1.0``): the design of both
+Release 1.0 is commit 7d5a442: the design of both
 steppings, stepping A as run 9_route and stepping B as run 9_stepping_b
 attempt e.
 

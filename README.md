@@ -25,14 +25,21 @@ modes func and shift, with every own check passing (runs/9_route.rst).
 wrote its figures into runs/signoff.csv. The views of run 9 are built and
 checked, and doc/integration.rst gives their figures.
 
-Stepping B is signed off: its ECO on run 9 (attempt e of
-runs/9_stepping_b.rst, scripts of commit 1153c02) passed the whole `signoff
-run signoff/cfc_b.toml --record` with SIGNOFF PASS, and its figures are in
-runs/signoff.csv. The ECO added 286 cells and moved 21 (0.67% of 45,723,
-against 3%), kept the clock tree, flops, macros, pins and logic as sign-off's
-frozen check reads them, and met hold at FF with 10 ps of uncertainty
-(+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps). Release 1.0 is
-commit 7d5a442 (Closed and open).
+Stepping B is signed off in release 1.0 (commit 7d5a442): its ECO on run 9
+(attempt e of runs/9_stepping_b.rst, scripts of commit 1153c02) passed the
+whole `signoff run signoff/cfc_b.toml --record` with SIGNOFF PASS, and its
+figures are in runs/signoff.csv. The ECO added 286 cells and moved 21 (0.67%
+of 45,723, against 3%), kept the clock tree's cells, flops, macros, pins and
+logic as sign-off's frozen check reads them, and met hold at FF with 10 ps
+of uncertainty (+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps).
+That ECO routed every net again, so its clock wires are not the base's.
+
+From this commit on, the stepping B flow is an ECO that keeps the base's
+wires on every net it did not touch (eco/route.py). Its run 9 attempt j is
+not signed off: it kept every clock net's wiring and rerouted 975 nets, but
+left 315 corner-spacing markers and 13 pins over 100 ps (worst 121.5 ps);
+signoff/pending lists the three misses and runs/9_stepping_b.rst records
+attempts f to j. `make signoff` at this commit therefore fails at cfc_b.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -86,14 +93,20 @@ bench-64`), the constraints of both modes and both steppings, the flow from
 synthesis to GDS with the repair and threshold stages on the routed
 database, the stepping B ECO (eco/), the own reports and checks, the views
 of both steppings and the integration notes, `make signoff`, and sign-off of
-stepping A (run 9_route) and stepping B (run 9_stepping_b, attempt e).
+stepping A (run 9_route) and stepping B in release 1.0 (run 9_stepping_b,
+attempt e). The stepping B ECO that keeps the base's wires: the repair's
+list of touched nets, the route stage that holds every other net's wires
+(eco/route.py, three passes), the clock-wiring check (`make eco-check`,
+seen to fail on attempt e's database and on `make eco-check-case`), the
+ECO's report (`make eco-report`) and the sign-off goal on rerouted nets.
 After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
 failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
-formal/. signoff/pending is empty.
+formal/. signoff/pending holds the three misses of the held-wire ECO
+(cfc_b electrical, routing and drc).
 
-Release 1.0 is commit 7d5a442 (tag `release-1.0`): on a clean checkout of
+Release 1.0 is commit 7d5a442: on a clean checkout of
 it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
 own check passing, and `make release` gave SIGNOFF PASS at both levels
 (runs/release_1.0.rst). Its build folder was run 9's: the base came from an
@@ -101,6 +114,18 @@ empty folder at commit d4a5379 and the ECO's stages ran again at commit
 1153c02, and the stages' content stamps found nothing to rebuild.
 
 Other open items:
+- release 1.1 (stepping B as an ECO that keeps the base's wires) is not
+  made. Attempt j of the held-wire ECO fails sign-off on corner spacing
+  between new and held wires (315 markers; the router does not apply the
+  corner rule against special wires) and on 13 pins over 100 ps (touched
+  nets routed again on lower layers than the base's); the repair's
+  selection and repair targets are both still 90 ps, since the measurement
+  that would set them apart needs those layers mended first. `make
+  signoff` at this commit fails at cfc_b for these reasons, and
+  runs/signoff.csv still holds release 1.0's cfc_b figures. Release 1.1's
+  release run (a clean checkout with the lock beside it, an empty build
+  folder, `make -j2 signoff THREADS=8` and `make release`, timed) has not
+  run.
 - the full rebuild from an empty build folder ran at commit d4a5379 (run 9:
   base to GDS, stepping A signed off, stepping B attempt d). The two later
   commits changed the ECO's repair and the records, so at the release commit
