@@ -54,7 +54,7 @@ come from run 9_stepping_b attempt e (ECO scripts of commit 1153c02) as read by 
 stepping A's sign-off. Timing is at SS (0.63 V, 100 C), TT and FF with
 extracted parasitics, 5% derates and 10% on the macros.
 
-| target | limit | stepping A (run 9_route) | stepping B (run 9_stepping_b, attempt e) |
+| target | limit | stepping A (run 9_route) | stepping B (release 1.0: run 9_stepping_b, attempt e) |
 |---|---|---|---|
 | nest clock, setup at SS | 1111 ps, no violation | met, +14.6 ps (TNS 0) | met, +13.8 ps (TNS 0) |
 | fabric clock | 3333 ps | met, +1414.7 ps (final stage) | met, +1416.3 ps (final stage) |
