@@ -137,13 +137,19 @@ ci: bench bench-64 model-test xcheck xcheck-case formal formal-case ci-flow earl
 # Each level writes its verdict to a status file, so that every check runs
 # even after a failure; only SIGNOFF PASS at both levels with every own check
 # passing ends without an error. With make -j2 the base is signed off while
-# the ECO of stepping B runs, so sign-off takes fewer threads than the flow.
+# the ECO of stepping B runs, so sign-off takes fewer threads than the flow;
+# the ECO's route passes and the sign-off runs take turns (MEMORY_LOCK).
 .PHONY: signoff signoff-a release
 SIGNOFF_THREADS ?= 6
 
+# The ECO's route passes took up to 36 GB on run 9 (eco/route.py), and a
+# sign-off run about 10 GB more on this 48 GB machine, so the two take turns
+# on one lock.
+MEMORY_LOCK := build/.memory.lock
+
 $(BUILD)/logs/signoff.status: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v FORCE
 	@status=pass; \
-	$(SIGNOFF) -j $(SIGNOFF_THREADS) > $(BUILD)/logs/signoff.log 2>&1 || status=fail; \
+	flock $(MEMORY_LOCK) $(SIGNOFF) -j $(SIGNOFF_THREADS) > $(BUILD)/logs/signoff.log 2>&1 || status=fail; \
 	tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=fail; \
 	echo "signoff $(DESIGN): $$(tail -1 $(BUILD)/logs/signoff.log)"; \
 	$(MAKE) --no-print-directory -j1 -k scan-flush xcheck check-floorplan reports views views-check THREADS=$(SIGNOFF_THREADS) > $(BUILD)/logs/own_checks.log 2>&1 \

@@ -359,8 +359,9 @@ them.
      - release 1.0: every net routed again from the ECO's global route, so
        the clock tree keeps its cells but not its wires (on attempt e, 581
        of 789 clock nets have other shapes than the base's); the ECO that
-       keeps the base's wires on every untouched net is not signed off yet
-       (runs/9_stepping_b.rst, attempts f to j)
+       keeps the base's wires on every untouched net, clock nets included,
+       is not signed off yet: its touched nets still read over 100 ps at SS
+       (runs/9_stepping_b.rst, attempts f to m)
 
 Every other limit, clock and budget is the same in both steppings.
 Stepping B's figures come from run 9_stepping_b, attempt e, signed off with

@@ -11,7 +11,14 @@ stepping-b: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(BUILD_B)/6_final.v $
 # slew, hold and setup repair on the base, and legalization; the touched
 # nets lose their wires. A net over the selection target on the base's wires
 # is repaired, and a net that the repair changes is repaired to the slew
-# target (eco/repair.tcl).
+# target (eco/repair.tcl). Both stay at 90 ps, from what the kept wiring
+# measured on run 9's attempt k (runs/9_stepping_b.rst): held pins rose by
+# at most 15.5 ps against the base, from their drivers' input slews, and
+# none passed 94.9 ps; those at 85 to 90 ps in the base rose by at most
+# 7.7 ps. A touched net's new wire read up to 39 ps over its figure on the
+# base's wires where the router chose other layers (net9996, net10030),
+# which no target of the repair covers: the route stage routes such nets
+# again (eco/route.py, SLEW_REROUTE).
 ECO_SELECT_TARGET ?= 90
 ECO_SLEW_TARGET   ?= 90
 
@@ -32,17 +39,30 @@ $(BUILD_B)/route.stamp: $(BUILD_B)/5_1_repair.odb eco/route.py eco/wires.py flow
 ROUTE_ENV = TOUCHED=$(@D)/5_1_repair.touched SDC_FILE=$(FUNC_B_SDC) THREADS=$(THREADS)
 
 $(BUILD_B)/5_2_route_pass1.odb: $(BUILD_B)/route.stamp
-	$(call run,env ODB_IN=$(@D)/5_1_repair.odb ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass1)
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$(@D)/5_1_repair.odb ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass1)
 
-# two more sessions, each routing the held nets whose wires stood in the
-# previous pass's markers, with the touched nets in those markers
+# three more sessions, each routing the held nets whose wires stood in the
+# previous pass's markers, with the touched nets in those markers and the
+# touched nets with a pin over ECO_SLEW_REROUTE ps at SS on the previous
+# pass's extracted wires (eco/slow_nets.tcl, in a session of its own)
+ECO_SLEW_REROUTE ?= 95
 $(BUILD_B)/5_2_route_pass2.odb: $(BUILD_B)/5_2_route_pass1.odb
-	$(call run,env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass1_drc.rpt PREVIOUS_ROUTED=$(@D)/5_2_route_pass1.routed PASS=pass2 \
+	$(call run,env ODB_IN=$< SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SPEF_OUT=$(@D)/5_2_route_pass1.spef OUT=$(@D)/5_2_route_pass1.slow \
+	  $(OPENROAD) eco/slow_nets.tcl,5_2_route_pass1_slow)
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass1_drc.rpt SLOW=$(@D)/5_2_route_pass1.slow SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass1.routed PASS=pass2 \
 	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass2)
 
-$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_route_pass2.odb
-	$(call run,env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass2_drc.rpt PREVIOUS_ROUTED=$(@D)/5_2_route_pass2.routed PASS=pass3 \
+$(BUILD_B)/5_2_route_pass3.odb: $(BUILD_B)/5_2_route_pass2.odb
+	$(call run,env ODB_IN=$< SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SPEF_OUT=$(@D)/5_2_route_pass2.spef OUT=$(@D)/5_2_route_pass2.slow \
+	  $(OPENROAD) eco/slow_nets.tcl,5_2_route_pass2_slow)
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass2_drc.rpt SLOW=$(@D)/5_2_route_pass2.slow SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass2.routed PASS=pass3 \
 	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass3)
+
+$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_route_pass3.odb
+	$(call run,env ODB_IN=$< SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SPEF_OUT=$(@D)/5_2_route_pass3.spef OUT=$(@D)/5_2_route_pass3.slow \
+	  $(OPENROAD) eco/slow_nets.tcl,5_2_route_pass3_slow)
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass3_drc.rpt SLOW=$(@D)/5_2_route_pass3.slow SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass3.routed PASS=pass4 \
+	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass4)
 
 # faster thresholds on what the route left, as the base's threshold stage,
 # with stepping B's slew limit; the swaps are applied to the routed database
@@ -126,7 +146,7 @@ $(eval $(call view_rules,$(BUILD_B),$(FUNC_B_SDC),$(SHIFT_B_SDC),-b))
 # constraints, and its views
 $(BUILD_B)/logs/signoff.status: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(BUILD_B)/6_final.v $(BUILD_B)/6_final.spef FORCE
 	@status=pass; \
-	signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_THREADS) > $(BUILD_B)/logs/signoff.log 2>&1 || status=fail; \
+	flock $(MEMORY_LOCK) signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_THREADS) > $(BUILD_B)/logs/signoff.log 2>&1 || status=fail; \
 	tail -1 $(BUILD_B)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=fail; \
 	echo "signoff $(DESIGN)_b: $$(tail -1 $(BUILD_B)/logs/signoff.log)"; \
 	{ $(MAKE) --no-print-directory -j1 -k eco-check views-b views-check-b THREADS=$(SIGNOFF_THREADS) || status=fail; \

@@ -337,3 +337,150 @@ nets differ or are missing``.
 Stepping B therefore stays as released in release 1.0 (attempt e, commit
 7d5a442); the held-wire ECO is the repository's stepping B flow from this
 commit on, and is not signed off.
+
+Attempt k: held wires as obstructions in detailed routing too
+--------------------------------------------------------------
+
+Cause of attempt j's corner-spacing markers, read on its routed database:
+with ``drt::check_drc`` (the router's own checker) over a 6 um box around
+one of sign-off's markers (M3, between the touched net ``net9358`` and the
+held net ``_00101_``), the marker was found with every net as routed (1
+marker), not with the held nets made special as the route stage makes them
+(0), and again with the held shapes laid as obstructions (1). The router's
+checker skips the corner rule against special wires, not against
+obstructions. Attempt k's route stage (eco/route.py):
+
+- keeps the held shapes as obstructions through the detailed route as
+  well, vias' metal included (1,440,925 obstructions). The router's memory
+  went from 16 to 35 GB with them. Those more than 2 um from every route
+  guide of a net to route are dropped before the detailed route, which
+  dropped only 84,336, since the touched nets reach across the block;
+- finds the held nets in a marker by their shapes, since a marker against
+  an obstruction names only the routed net (``held_in``, 5 nm of reach);
+  clock nets are never taken;
+- gives touched nets that are routed globally and span 20 um or more the
+  clock's layers (M4 to M7) for the global route, as clock nets for its
+  length only (98 nets; their guides: M6 41%, M7 17%, M4 and M5 23%, M1 to
+  M3 18% at pins).
+
+The repair was unchanged (143 cells added, 13 moved, 1,043 touched nets).
+``make stepping-b THREADS=8``:
+
+.. code-block:: text
+
+   pass1 (1,279 s): markers by iteration 7171, 654, 520, 178, 117, 101, 101, 89, 89
+                    (59 end-of-line keep-out, 14 shorts, 11 spacing, 4 end-of-line, 1 corner)
+   pass2 (448 s):   22 held nets in the markers lose their wires, 21 touched nets routed again; 0 markers
+   pass3 (36 s):    nothing to route; 1,065 nets routed (1,043 touched, 22 blockers)
+   5_3_vt: 16 drivers of pins over 97 ps one flavour faster; 6_final: setup +10.7 ps, hold +5.1 ps (flow)
+
+``signoff run signoff/cfc_b.toml -j 12 --record`` (commit 588bf91's
+pending rows still in place; the figures it wrote were not kept):
+
+.. code-block:: text
+
+   FAIL  routing      pending/*: nothing fails under the pending row cfc_b:routing: remove the row
+   FAIL  drc          pending/*: nothing fails under the pending row cfc_b:drc: remove the row
+   OPEN  electrical   slew/func/SS 11 pins over; worst _51618_/A1 0.1138 ns, place9995/A 0.1137 ns
+   PASS  frozen, equiv, slack, corners, gatesim, power, ir, lvs, macros, goals and the rest
+   figures: setup_slack_ns=0.01066 hold_slack_ns=0.004543 eco_changed_pct=0.34226 eco_nets_rerouted=996
+
+Routing and the kit's deck found no marker: only the pending rows, under
+which nothing failed any more, failed them. ``make eco-check`` on attempt
+k's database passed (0.34% of cells added or moved, hold buffers 6.03%,
+``clock_wires: PASS`` for all 789 clock nets). The electrical miss is two
+nets, read with the flow's extraction and stepping B's constraints at SS
+(base: the base's parasitics; repair: the base's parasitics with the
+repair's cells):
+
+.. code-block:: text
+
+   net9996   driver BUFx3_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL, 2 loads
+             base 113.6 ps, repair 83.5 ps, after the route 113.8 ps
+             wire by layer (um): base M2 9, M3 5, M4 35, M5 3, M6 36; ECO M2 18, M3 9, M4 39, M5 6, M6 24
+   net11529  driver BUFx5_ASAP7_75t_L -> BUFx8_ASAP7_75t_SL, 35 loads
+             base 100.1 ps, after the route 102.5 ps
+             wire by layer (um): base M2 10, M3 19, M4 12, M5 4, M6 3, M7 3; ECO M2 19, M3 27, M4 7, M5 1
+
+net9996 was routed in the first pass inside the base's guides, and its new
+wire still has twice the base's M2 and a third less M6. net11529 was in
+first-pass markers; the second pass routed it globally, without guides.
+Held pins over 60 ps moved by at most +15.5 ps against the base (from
+their drivers' input slews), and none passed 94.9 ps; of the held pins at
+85 to 90 ps in the base, the largest rise was +7.7 ps.
+
+Attempt l: fewer obstructions, guides kept, long nets on upper layers
+----------------------------------------------------------------------
+
+Three tries, each from the same repair:
+
+- First try: attempt k's route, with the base's guides of touched nets
+  widened by two gcells (1.14 um) where that made them reach every pin (178
+  more nets kept guides, 152 were routed globally), the held nets' and the
+  first pass's guides kept for the later passes, and obstructions within
+  2 um of a guide on any layer (1,368,404). The router grew from 31 to
+  49 GB in the first pass's stubborn-tiles iteration (the ninth), and the
+  kernel stopped it (``Out of memory: Killed process ... openroad.bin``).
+- Second try: obstructions only within 0.5 um of a guide on their own
+  layer (944,316; the router's rules that it skips against special wires
+  are between shapes of one layer), and the first pass ends before the
+  stubborn-tiles iteration. Peak 31.8 GB on the machine. Markers: first
+  pass 75 (iteration 7), second pass 1 (22 held nets and 22 touched nets
+  routed again, 43 of them in their own guides), third pass 2: an
+  end-of-line keep-out and a corner on M2 between ``net11508`` and a held
+  wire 27 nm from the marker's box, beyond the 5 nm within which the passes
+  looked for held nets. The threshold stage took 15 drivers faster; the
+  flow's extraction then read ``net8832`` at 128.3 ps (it had kept widened
+  base guides, and was not routed globally as in attempt k) and
+  ``net9996`` at 118.3 ps. Stopped.
+- Third try (attempt l): no widened guides. Every touched net that spans
+  20 um or more is routed globally on the clock's layers, base guides or
+  not (397 nets); the other touched nets keep the base's guides where they
+  reach every pin (414) or are routed globally (242). Passes after the
+  second look for held nets within 50 nm of a marker, the end-of-line
+  keep-out's reach, and a fourth pass follows the third.
+
+Attempt l's route (1,259 s, 505 s, 181 s and a fourth pass with nothing to
+do; 8 threads, peak 31.8 GB on the machine): first pass 84 markers after
+iteration 7, second pass 1 (23 held nets, 26 touched nets routed again),
+third pass 0 (4 more held nets), 1,069 nets routed (1,043 touched, 26
+blockers). The threshold stage took 15 drivers faster.
+``signoff run signoff/cfc_b.toml -j 12``, with the pending rows of routing
+and DRC taken out (it was stopped during the routing check, to give attempt
+m's route the memory):
+
+.. code-block:: text
+
+   FAIL  drc          rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   OPEN  electrical   slew/func/SS 3 pins over; worst place10029/A 0.1142 ns, place9984/A 0.1034 ns
+   PASS  frozen, equiv, slack, corners, gatesim, lvs, parasitics, grid, crossings, rtl, mutants
+
+The corner markers are where the router's new wires left their guides by
+more than the 0.5 um within which held shapes stood as obstructions. The
+slews over 100 ps are on two touched nets: ``net10030`` (65 um, one load;
+102.4 ps in the base with BUFx2, 75.1 ps on the base's wires with the
+repair's BUFx3 SLVT) was in a first-pass marker and was routed again in the
+second pass with 42 of its 92 um on M2 and M3, though its guides ran on M6;
+``net9985`` read 103.4 ps (93.8 ps in the base). ``net8832`` and
+``net9996``, the misses of attempts j and k, read under 95 ps.
+
+Attempt m: attempt k's obstructions, routed again on slow pins
+---------------------------------------------------------------
+
+Attempt m keeps attempt k's obstructions (held shapes within 2 um of a
+guide on any layer; 1,337,573), and attempt l's long nets on the clock's
+layers, guides kept in later passes, 50 nm reach from the third pass and
+fourth pass. New in it:
+
+- each later pass extracts the previous pass's wires (the flow's rules, as
+  the threshold stage does) and routes again every touched or blocker net
+  with a pin over 95 ps at SS (``SLEW_REROUTE``), as well as the nets in
+  the markers;
+- the route passes and the sign-off runs of ``make signoff`` take turns on
+  a lock (``MEMORY_LOCK`` in the Makefile), since a pass took up to 36 GB
+  and a sign-off run about 10 GB more on this 48 GB machine.
+
+Its first try ended its first pass after iteration 7, as attempt l did;
+the router's stubborn-tiles iteration came as the eighth this time, grew
+from 35 to 49 GB, and the kernel stopped it. The first pass now ends after
+iteration 5.

@@ -310,3 +310,27 @@ without taps. The record of each run is in the file of its name.
      - not reported
      - 45,580 placed (143 added, 13 moved; 975 nets rerouted)
      - not reported
+   * - 9_stepping_b (k)
+     - working copy after 588bf91 (attempt k's route stage; this commit's differs, runs/9_stepping_b.rst)
+     - stepping B ECO keeping the base's wires, held wires as obstructions, final (sign-off, not signed off: 11 pins over 100 ps, worst 113.8 ps)
+     - +10.7
+     - 0
+     - met, +4.5 ps at FF with 10 ps
+     - 0 (global route of the touched nets)
+     - 0, sign-off (and none in the kit's deck)
+     - 6,214 of standard cells (sign-off)
+     - not reported
+     - 45,580 placed (143 added, 13 moved; 996 nets rerouted)
+     - not reported
+   * - 9_stepping_b (l)
+     - working copy after 588bf91 (attempt l's route stage)
+     - as k with fewer obstructions and long nets on M4 to M7, final (sign-off stopped in its routing check: 3 pins over 100 ps, 13 M3.S.6 markers)
+     - passed, figure not read
+     - 0
+     - passed, figure not read
+     - 0 (global route of the touched nets)
+     - not judged (stopped)
+     - not read
+     - not reported
+     - 45,580 placed (143 added, 13 moved; 1,069 nets routed)
+     - not reported

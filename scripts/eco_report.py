@@ -73,7 +73,7 @@ exposure = {}
 for name, folder in (("before", build), ("after", build_b)):
     path = os.path.join(folder, "reports", "stepping_b.rpt")
     text = read(path)
-    match = find(r"^transition func: (\d+) pins over 100 ps, worst (\S+)(?: ps)?$", text, path)
+    match = find(r"^transition func(?:_b)?: (\d+) pins over 100 ps, worst (\S+)(?: ps)?$", text, path)
     exposure[name] = (int(match.group(1)), match.group(2))
 
 path = os.path.join(build_b, "eco_check", "eco_budget.rpt")
@@ -105,7 +105,7 @@ rows = [
     ("frozen items", "unchanged (sign-off frozen)", "-", check(eco_checks, "frozen")),
     ("nets touched by the repair", "-", "-", "%d" % len(touched)),
     ("nets routed by the ECO", "the touched nets", "-",
-     "%d: %d touched, %d held nets whose wires stood on a touched pin (blockers)" % (len(routed), len(routed) - len(blockers), len(blockers))),
+     "%d: %d touched, %d held nets whose wires stood in a marker of an earlier route pass (blockers)" % (len(routed), len(routed) - len(blockers), len(blockers))),
     ("nets rerouted (sign-off)", "at most the touched nets (sign-off goal)", "-", "%d" % eco_fig["nets_rerouted"]),
     ("clock nets with the base's wiring", "all (clock_wires)", "%d" % clock_count, clock_verdict),
 ]

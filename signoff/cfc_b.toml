@@ -23,12 +23,13 @@ value = "100 * (cells_added + cells_moved) / placed_cells"
 max = 3
 
 # The ECO routes the nets that its repair touched and the held nets whose
-# wires stood on a touched pin, both listed in build/cfc_b/5_2_route.routed
-# (1,043 and 9 on run 9's attempt j); every other net keeps the base's wires.
+# wires stood in a marker of an earlier route pass, both listed in
+# build/cfc_b/5_2_route.routed (1,043 and 26 on run 9's attempt l); every
+# other net keeps the base's wires.
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 1052
+max = 1069
 
 [[mode]]
 name = "func"

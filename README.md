@@ -35,11 +35,15 @@ of uncertainty (+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps).
 That ECO routed every net again, so its clock wires are not the base's.
 
 From this commit on, the stepping B flow is an ECO that keeps the base's
-wires on every net it did not touch (eco/route.py). Its run 9 attempt j is
-not signed off: it kept every clock net's wiring and rerouted 975 nets, but
-left 315 corner-spacing markers and 13 pins over 100 ps (worst 121.5 ps);
-signoff/pending lists the three misses and runs/9_stepping_b.rst records
-attempts f to j. `make signoff` at this commit therefore fails at cfc_b.
+wires on every net it did not touch (eco/route.py). It is not signed off.
+Run 9's attempts j to m (runs/9_stepping_b.rst) keep every clock net's
+wiring and reroute about 1,000 nets; with the held wires laid as
+obstructions for the detailed router too, attempt k had no routing or DRC
+marker at sign-off, but each attempt left touched nets over 100 ps at SS
+(attempt k 11 pins, worst 113.8 ps; attempt l 3 pins, worst 114.2 ps),
+because the detailed router does not keep them to the layers of their
+guides. signoff/pending lists the misses; `make signoff` at this commit
+fails at cfc_b.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -96,15 +100,20 @@ of both steppings and the integration notes, `make signoff`, and sign-off of
 stepping A (run 9_route) and stepping B in release 1.0 (run 9_stepping_b,
 attempt e). The stepping B ECO that keeps the base's wires: the repair's
 list of touched nets, the route stage that holds every other net's wires
-(eco/route.py, three passes), the clock-wiring check (`make eco-check`,
-seen to fail on attempt e's database and on `make eco-check-case`), the
-ECO's report (`make eco-report`) and the sign-off goal on rerouted nets.
+as special wires and, near the nets it routes, as obstructions (eco/route.py,
+four passes, each later one routing again the nets in the previous pass's
+markers and those over 95 ps on its extracted wires), the clock-wiring
+check (`make eco-check`, seen to fail on attempt e's database and on `make
+eco-check-case`), the ECO's report (`make eco-report`, run on attempt j's
+database with stale stepping B reports only) and the sign-off goal on
+rerouted nets.
 After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
 failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
-formal/. signoff/pending holds the three misses of the held-wire ECO
-(cfc_b electrical, routing and drc).
+formal/. signoff/pending holds the open items of the held-wire ECO
+(cfc_b electrical, and routing and drc, which sign-off has not judged on
+the current flow).
 
 Release 1.0 is commit 7d5a442: on a clean checkout of
 it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
@@ -115,17 +124,20 @@ empty folder at commit d4a5379 and the ECO's stages ran again at commit
 
 Other open items:
 - release 1.1 (stepping B as an ECO that keeps the base's wires) is not
-  made. Attempt j of the held-wire ECO fails sign-off on corner spacing
-  between new and held wires (315 markers; the router does not apply the
-  corner rule against special wires) and on 13 pins over 100 ps (touched
-  nets routed again on lower layers than the base's); the repair's
-  selection and repair targets are both still 90 ps, since the measurement
-  that would set them apart needs those layers mended first. `make
-  signoff` at this commit fails at cfc_b for these reasons, and
-  runs/signoff.csv still holds release 1.0's cfc_b figures. Release 1.1's
-  release run (a clean checkout with the lock beside it, an empty build
-  folder, `make -j2 signoff THREADS=8` and `make release`, timed) has not
-  run.
+  made. The held-wire ECO keeps every clock net's wiring (789 of 789 as in
+  the base) and meets setup, hold, frozen items, equivalence and the ECO's
+  budgets, and attempt k passed routing and the kit's deck, but no attempt
+  has met 100 ps on every touched net: the router reroutes some touched
+  nets on M2 and M3 where the base ran them on M4 to M7 (attempts h to m;
+  attempt m, which routes such nets again in later passes, made them worse,
+  128.9 ps after its second pass in the flow's extraction, and was not
+  signed off). The repair's selection and repair targets stay at 90 ps,
+  set from attempt k's measurement of the kept wiring (eco/eco.mk). The
+  route passes need up to 36 GB, so they and the sign-off runs of `make
+  signoff` take turns on a lock. runs/signoff.csv still holds release
+  1.0's cfc_b figures. Release 1.1's release run (a clean checkout with the
+  lock beside it, an empty build folder, `make -j2 signoff THREADS=8` and
+  `make release`, timed) has not run.
 - the full rebuild from an empty build folder ran at commit d4a5379 (run 9:
   base to GDS, stepping A signed off, stepping B attempt d). The two later
   commits changed the ECO's repair and the records, so at the release commit
