@@ -484,3 +484,37 @@ Its first try ended its first pass after iteration 7, as attempt l did;
 the router's stubborn-tiles iteration came as the eighth this time, grew
 from 35 to 49 GB, and the kernel stopped it. The first pass now ends after
 iteration 5.
+
+Attempt m's route (``make stepping-b THREADS=8``; the first pass of the
+first try, which is the same code path, kept): first pass 84 markers after
+iteration 5, second pass 2 (23 held nets, 39 touched nets routed again, 16
+of them for pins over 95 ps), third pass 0 (4 held nets, 14 touched, 13 of
+them slow), fourth pass 0 (10 touched nets, all slow), 1,069 nets routed
+(1,043 touched, 26 blockers); 450 s for the fourth pass, each later pass's
+extraction 56 to 83 s. The threshold stage took 11 drivers faster.
+
+Routing a slow net again did not bring it under the limit: the same nets
+came back pass after pass (``_18821_``, ``net8903``, ``net11322``,
+``net7310``), and the flow's extraction of the second pass's database read
+``net9985`` at 128.9 ps, ``_18821_`` at 122.2 ps and ``net8903`` at 119.5
+ps. After the fourth pass and the threshold stage the flow's extraction
+read 8 pins over 100 ps at SS, worst 113.2 ps (``net8927``), then
+``net11322`` 111.4 ps, ``net8903`` 106.5 ps and ``net9994`` 103.4 ps.
+
+What limits the electrical limit on the held-wire ECO, from attempts h to
+m: the detailed router, among held wires, takes some touched nets along M2
+and M3 where the base ran them on M4 to M7, even inside the base's guides
+(net9996, attempt k) or guides on M6 (net10030, attempt l), and a net
+routed again comes out no better. The repair's figure for a changed net
+rests on the base's wires or the placement estimate, so it does not see
+this. Not tried: repairing long touched nets against an estimate on M2
+and M3 wires, so that their slews hold whichever layers the router takes,
+or holding their routes to upper layers by rule.
+
+``signoff run signoff/cfc_b.toml -j 12`` on attempt m (commit 31c32ad's
+route stage), run beside a CI trial: SIGNOFF FAIL. Routing and the kit's
+deck found no marker; they failed only on their pending rows, under which
+nothing failed. Electrical: 8 pins over 100 ps at SS, worst
+``_37712_/A2`` 113.2 ps. Record failed against release 1.0's cfc_b
+figures. Everything else passed. ``make eco-check``: PASS (0.34%, hold
+buffers 6.03%, 789 of 789 clock nets as in the base).

@@ -112,8 +112,7 @@ failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
 formal/. signoff/pending holds the open items of the held-wire ECO
-(cfc_b electrical, and routing and drc, which sign-off has not judged on
-the current flow).
+(cfc_b electrical).
 
 Release 1.0 is commit 7d5a442: on a clean checkout of
 it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
@@ -130,8 +129,8 @@ Other open items:
   has met 100 ps on every touched net: the router reroutes some touched
   nets on M2 and M3 where the base ran them on M4 to M7 (attempts h to m;
   attempt m, which routes such nets again in later passes, made them worse,
-  128.9 ps after its second pass in the flow's extraction, and was not
-  signed off). The repair's selection and repair targets stay at 90 ps,
+  8 pins over 100 ps, worst 113.2 ps, at sign-off, which found no
+  routing or DRC marker). The repair's selection and repair targets stay at 90 ps,
   set from attempt k's measurement of the kept wiring (eco/eco.mk). The
   route passes need up to 36 GB, so they and the sign-off runs of `make
   signoff` take turns on a lock. runs/signoff.csv still holds release
