@@ -5,7 +5,8 @@ The cfc block is delivered to chip integration as a hard macro with an
 L-shaped outline, and each of the processor's eight cores carries one. It
 comes in two revisions. Stepping A is the base layout. Stepping B is an ECO
 on that layout with tighter hold and transition limits, and keeps the RTL,
-the clock tree's cells, the macros, the flops and the pins of stepping A. The ports
+the clock tree's cells and wires, the macros, the flops, the pins and the
+wires of every net it did not change of stepping A. The ports
 and registers are specified in the interface specification, and the design
 in the block specification.
 
@@ -356,25 +357,24 @@ them.
        buffers through repeaters, so no clock pin ends a long tap net
    * - Wires
      - base
-     - release 1.0: every net routed again from the ECO's global route, so
-       the clock tree keeps its cells but not its wires (on attempt e, 581
-       of 789 clock nets have other shapes than the base's); the ECO that
-       keeps the base's wires on every untouched net, clock nets included,
-       is not signed off yet: its touched nets still read over 100 ps at SS
-       (runs/9_stepping_b.rst, attempts f to m)
+     - the base's on every net the ECO did not touch, clock nets included
+       (789 of 789 clock nets' shapes and vias as in the base, ``make
+       eco-check``); 485 nets routed again (467 touched by the repair or
+       split by the ECO, 18 held nets in a marker of an earlier route
+       pass), of which sign-off counts 476 with other wires than the
+       base's. Release 1.0's stepping B routed every net again.
 
 Every other limit, clock and budget is the same in both steppings.
-Stepping B's figures come from run 9_stepping_b, attempt e, signed off with
-SIGNOFF PASS: setup +13.8 ps at SS, hold +1.2 ps at FF with 10 ps of
-uncertainty, worst slew 96.9 ps, 286 cells added and 21 moved against the
-base (0.67%), IR drop 1.49% on VDD and 1.57% on VSS. ``make views-b`` builds
+Stepping B's figures come from run 9_stepping_b, attempt p, signed off with
+SIGNOFF PASS: setup +10.4 ps at SS, hold +3.7 ps at FF with 10 ps of
+uncertainty, worst slew 94.0 ps, 148 cells added and 5 moved against the
+base (0.34%), IR drop 1.49% on VDD and 1.57% on VSS. ``make views-b`` builds
 its views from that database and ``make views-check-b`` checks them (own
-check of ``make signoff``, which passed on run 9 at commit 7d5a442). Of the
-78 port and insertion figures that the views check prints for each set,
-stepping B's differ from stepping A's by at most 6.9 ps (core issue hold at
-SS, later in B); clk_nest's latest insertion at SS is 341.8 ps against
-344.4 ps. Integration should read stepping B's own views rather than take
-stepping A's.
+check of ``make signoff``). Release 1.0's views of stepping B (attempt e)
+differed from stepping A's by at most 6.9 ps in the 78 port and insertion
+figures that the views check prints; attempt p's views have not been
+compared with stepping A's figure by figure here. Integration should read
+stepping B's own views rather than take stepping A's.
 
 Estimates
 ---------

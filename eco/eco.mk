@@ -18,7 +18,9 @@ stepping-b: $(BUILD_B)/6_final.odb $(BUILD_B)/6_final.gds $(BUILD_B)/6_final.v $
 # 7.7 ps. A touched net's new wire read up to 39 ps over its figure on the
 # base's wires where the router chose other layers (net9996, net10030),
 # which no target of the repair covers: the route stage routes such nets
-# again (eco/route.py, SLEW_REROUTE).
+# again (eco/route.py, SLEW_REROUTE) and splits those still over it
+# (eco/split.tcl). Since attempt n the repair takes a driver a faster
+# flavour before a larger size, and such a net keeps the base's wires.
 ECO_SELECT_TARGET ?= 90
 ECO_SLEW_TARGET   ?= 90
 
@@ -58,11 +60,30 @@ $(BUILD_B)/5_2_route_pass3.odb: $(BUILD_B)/5_2_route_pass2.odb
 	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass2_drc.rpt SLOW=$(@D)/5_2_route_pass2.slow SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass2.routed PASS=pass3 \
 	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass3)
 
-$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_route_pass3.odb
+$(BUILD_B)/5_2_route_pass4.odb: $(BUILD_B)/5_2_route_pass3.odb
 	$(call run,env ODB_IN=$< SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SPEF_OUT=$(@D)/5_2_route_pass3.spef OUT=$(@D)/5_2_route_pass3.slow \
 	  $(OPENROAD) eco/slow_nets.tcl,5_2_route_pass3_slow)
 	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass3_drc.rpt SLOW=$(@D)/5_2_route_pass3.slow SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass3.routed PASS=pass4 \
 	  ODB_OUT=$@ $(ROUTE_ENV) $(OPENROAD_PY) eco/route.py,5_2_route_pass4)
+
+# touched nets still over ECO_SLEW_REROUTE ps at SS on the fourth pass's
+# extracted wires are split by a buffer halfway to their loads
+# (eco/split.tcl), and a fifth pass routes both halves. On attempt n the
+# fourth pass left five such nets, four of them buffers that the repair had
+# sized up, each with 57 to 64 um to its loads, routed again in every
+# later pass and read at 110 to 112 ps after the threshold stage.
+$(BUILD_B)/split.stamp: $(BUILD_B)/5_2_route_pass4.odb eco/split.tcl eco/slow_nets.tcl FORCE
+	$(call stamp,LIMIT=$(ECO_SLEW_REROUTE))
+
+$(BUILD_B)/5_2_split.odb: $(BUILD_B)/split.stamp
+	$(call run,env ODB_IN=$(@D)/5_2_route_pass4.odb SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SPEF_OUT=$(@D)/5_2_route_pass4.spef OUT=$(@D)/5_2_route_pass4.slow \
+	  $(OPENROAD) eco/slow_nets.tcl,5_2_route_pass4_slow)
+	$(call run,env ODB_IN=$(@D)/5_2_route_pass4.odb SPEF_IN=$(@D)/5_2_route_pass4.spef SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SLOW=$(@D)/5_2_route_pass4.slow \
+	  TOUCHED_IN=$(@D)/5_1_repair.touched TOUCHED_OUT=$(@D)/5_2_split.touched NETS_OUT=$(@D)/5_2_split.nets ODB_OUT=$@ $(OPENROAD) eco/split.tcl,5_2_split)
+
+$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_split.odb
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass4_drc.rpt SLOW=$(@D)/5_2_split.nets SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass4.routed PASS=pass5 \
+	  ODB_OUT=$@ $(ROUTE_ENV) TOUCHED=$(@D)/5_2_split.touched $(OPENROAD_PY) eco/route.py,5_2_route_pass5)
 
 # faster thresholds on what the route left, as the base's threshold stage,
 # with stepping B's slew limit; the swaps are applied to the routed database

@@ -198,19 +198,30 @@ proc size_drivers {} {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
-    set next [next_size $master]
-    if {$next eq "NULL" && [regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
+    # A faster flavour of the same size first: it keeps every pin, so the
+    # net keeps the base's wires, and its slew stays as timed here. A
+    # larger size moves the pins, and the net is routed again, on layers
+    # that the estimate cannot foresee: on attempt m every pin over 100 ps
+    # at sign-off was on a net whose buffer the repair had sized up (four
+    # nets of 57 to 77 um, on M6 in the base, on M2 to M4 after the ECO).
+    set next NULL
+    if {[regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
       set next [$db findMaster ${base}_ASAP7_75t_[dict get $faster $vt]]
+    }
+    if {$next eq "NULL"} {
+      set next [next_size $master]
+      if {$next ne "NULL"} {
+        mark_repaired $inst
+      }
     }
     if {$next ne "NULL"} {
       $inst swapMaster $next
-      mark_repaired $inst
       incr resized
     }
   }
   return [list [llength $nets] $resized]
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   lassign [size_drivers] nets resized
   read_base_parasitics
   utl::info FLW 82 "data slews pass $pass: $nets nets over $select_target ps, or changed and over $slew_target ps, at SS; $resized drivers resized"

@@ -518,3 +518,109 @@ nothing failed. Electrical: 8 pins over 100 ps at SS, worst
 ``_37712_/A2`` 113.2 ps. Record failed against release 1.0's cfc_b
 figures. Everything else passed. ``make eco-check``: PASS (0.34%, hold
 buffers 6.03%, 789 of 789 clock nets as in the base).
+
+Attempt n: a faster flavour before a larger size
+------------------------------------------------
+
+On attempt m every pin over 100 ps at sign-off was on a net whose driver,
+a placement buffer, the repair had sized up (``place8927`` BUFx2 to BUFx3,
+``place11323`` and ``place9994`` BUFx3 to BUFx4; 57 to 77 um to their
+loads, on M6 in the base, 17 um of M2 and 17 of M3 after the ECO for
+``net8927``). A larger size moves the driver's pins, so the net loses its
+wires and is routed again; the faster flavour of the same size keeps every
+pin and wire. Attempt n's repair (eco/repair.tcl) takes a driver one
+flavour faster first, RVT to LVT and LVT to SLVT, and a size larger only at
+SLVT, in up to eight passes; targets as before (90 ps and 90 ps):
+
+.. code-block:: text
+
+   [INFO FLW-0082] data slews pass 0: 622 nets over 90 ps, or changed and over 90 ps, at SS; 491 drivers resized
+   [INFO FLW-0082] data slews pass 1: 205 nets over 90 ps, or changed and over 90 ps, at SS; 73 drivers resized
+   [INFO FLW-0082] data slews pass 3: 133 nets over 90 ps, or changed and over 90 ps, at SS; 0 drivers resized
+   [INFO FLW-0083] 133 nets buffered beside their drivers
+   [INFO FLW-0084] 142 cells added, 5 moved, 70 of the rest resized; 461 nets touched
+
+("resized" there counts flavour changes too.) Against attempt m the
+repair resized 70 cells' shapes instead of 331 and touched 461 nets
+instead of 1,043. Route (``make stepping-b THREADS=8``): first pass 79
+markers after its last iteration (926 s, 31.3 GB peak), second 4, third
+0, fourth 0; 479 nets routed (461 touched, 18 blockers). After the
+threshold stage the flow's extraction read 6 pins over 100 ps at SS, worst
+``_38932_/A2`` 112.4 ps (``net8904``), then ``place10007/A`` 111.2 ps
+(``net10008``), ``_39378_/A2`` 110.5 ps (``net8926``) and one clock gate's
+enable 101.8 ps (``net7052``): again buffers sized up by the repair, with
+57 to 64 um to their loads, routed again in every later pass.
+
+The first pass's extraction against the repair's figures on the base's
+wires (a probe, not in the flow): touched nets read 12 to 30 ps higher
+(``net10008`` 71.6 to 101.5 ps, ``net11318`` 84.7 to 112.7 ps), and one
+held net, whose wire is the base's to the last shape (48 um on M6), 17.2
+ps higher (``_12392_`` 89.3 to 106.4 ps): its extracted capacitance went
+from 9.47 to 11.76 fF with the new wires beside it.
+
+Attempt o: lower targets (stopped)
+----------------------------------
+
+Attempt o took the figures above as margins: a faster flavour for every net
+over 80 ps on the base's wires, and changed nets repaired to 70 ps. Its
+repair took 1,380 drivers a flavour faster or a size larger in its first
+pass, left 322 changed nets over 70 ps that sizing could not reach, sized
+a buffer beside a driver to the largest size at 125.0 ps on the placement
+estimate, and touched 489 nets. Its first route pass stood at 53 markers
+after its fourth iteration, so the router began its stubborn-tiles
+iteration as the sixth; it grew from 32 to 49 GB and the kernel stopped
+it. Attempt o was not continued: its targets would not have reached the
+nets above (``net10008`` read 30 ps over its 71.6 ps figure), and its
+repair's code is not in the flow.
+
+Attempt p: split the last slow nets
+-----------------------------------
+
+Attempt p is attempt n's repair and four route passes (their outputs kept;
+the fourth pass's files renamed ``5_2_route_pass4.*``), then two new
+stages in eco/eco.mk:
+
+- ``eco/split.tcl`` reads the fourth pass's extracted wires
+  (``eco/slow_nets.tcl`` in a session of its own) and splits each touched
+  net with a load over 95 ps at SS: a BUFx4f halfway between the driver and
+  the centre of the loads over 95 ps, driving those loads only, placed
+  with every other cell locked. A held net over 95 ps is not split and is
+  named in the log;
+- a fifth route pass routes both halves of each split net.
+
+The first try gave the buffer every load of the net. ``net7052``'s driver
+has 13 loads within 12 um and one clock gate's enable 50 um away, and with
+all 14 behind the buffer the threshold stage read 15 pins over 100 ps,
+worst 132.9 ps at that enable; the four placement-buffer nets were under
+the limit. The second try, the flow of this commit:
+
+.. code-block:: text
+
+   [WARNING FLW-0114] net _12392_ is over the limit but keeps the base's wires; it is not split
+   [INFO FLW-0117] net8904 split by split_buffer_119479 at (148.5, 74.9) um, driving 2 of its loads: _39629_/A2 _38932_/A2
+   [INFO FLW-0117] net10008 split by split_buffer_219480 at (118.5, 33.8) um, driving 1 of its loads: place10007/A
+   [INFO FLW-0117] net8926 split by split_buffer_319481 at (149.8, 75.4) um, driving 2 of its loads: _39378_/A2 _37712_/B1
+   [INFO FLW-0117] tie_loser_value\[2\] split by split_buffer_419482 at (78.4, 36.2) um, driving 2 of its loads: place9987/A _49597_/B
+   [INFO FLW-0117] net7052 split by split_buffer_519483 at (113.9, 26.6) um, driving 1 of its loads: u_tree.g_loser\[6\].u_loser_gate.u_icg/ENA
+   [INFO FLW-0117] net8930 split by split_buffer_619484 at (149.7, 77.7) um, driving 2 of its loads: _39348_/B1 _37473_/A2
+   [INFO FLW-0119] 6 nets over the limit split, 12 nets to route
+   [INFO FLW-0097] 485 nets routed (467 touched, 18 blockers), the rest kept their wires; 0 violations
+   5_2_split 45 s, 5_2_route_pass5 287 s, 5_3_vt 82 s, 6_final 129 s
+
+The threshold stage then read no pin over 100 ps at SS (setup +10.4 ps,
+hold +5.9 ps on its extraction) and took one driver a flavour faster, for
+the held ``_12392_``. ``make eco-check``: PASS (148 cells added, 5 moved,
+0.34% of 45,585; hold buffers 6.03% of the cell area, 9 added by the ECO;
+789 of 789 clock nets' shapes and vias as in the base).
+
+``flock build/.memory.lock signoff run signoff/cfc_b.toml --record -j 12``
+on attempt p: SIGNOFF PASS, 29 passed (not applicable: antenna, rebuilt,
+levels, faults, record). Setup +10.4 ps at SS (``u_tree.select3[4]_reg``
+to the level-2 SRAM's address), hold +3.7 ps at FF with 10 ps of
+uncertainty, worst slew 94.0 ps at SS (``place7542/A``), clock slew 38.5
+ps at TT, IR drop 1.49% on VDD and 1.57% on VSS, 0 changes in each frozen
+item, routing and the kit's deck without a marker, 148 cells added and 5
+moved (0.34%), 476 nets rerouted against the goal of at most 485 (the nets
+the ECO routed, build/cfc_b/5_2_route.routed). Its figures replaced release
+1.0's cfc_b rows in runs/signoff.csv. The layout picture is
+runs/9_stepping_b.png (the final stage's).

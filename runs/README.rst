@@ -334,3 +334,27 @@ without taps. The record of each run is in the file of its name.
      - not reported
      - 45,580 placed (143 added, 13 moved; 1,069 nets routed)
      - not reported
+   * - 9_stepping_b (n)
+     - working copy after b4548f0 (attempt n's repair and route passes, which this commit's flow keeps)
+     - as m with a faster flavour before a larger size in the repair, threshold stage (not signed off: 6 pins over 100 ps, worst 112.4 ps, on the stage's extraction)
+     - +10.5 (threshold stage)
+     - 0
+     - +6.0 ps (threshold stage)
+     - 0 (global route of the touched nets)
+     - 0 after the fourth pass
+     - not read
+     - not reported
+     - 461 nets touched, 479 routed
+     - not reported
+   * - 9_stepping_b (p)
+     - this commit's flow (attempt n's repair and four passes, split stage, fifth pass)
+     - stepping B ECO keeping the base's wires, final (sign-off: SIGNOFF PASS)
+     - +10.4
+     - 0
+     - met, +3.7 ps at FF with 10 ps
+     - 0 (global route of the touched nets)
+     - 0, sign-off (and none in the kit's deck)
+     - 6,209 of standard cells (sign-off)
+     - see runs/9_stepping_b.rst
+     - 45,585 placed (148 added, 5 moved; 485 nets routed, 476 rerouted by sign-off's count)
+     - see runs/9_stepping_b.rst

@@ -22,14 +22,14 @@ figure = "eco_changed_pct"
 value = "100 * (cells_added + cells_moved) / placed_cells"
 max = 3
 
-# The ECO routes the nets that its repair touched and the held nets whose
-# wires stood in a marker of an earlier route pass, both listed in
-# build/cfc_b/5_2_route.routed (1,043 and 26 on run 9's attempt l); every
-# other net keeps the base's wires.
+# The ECO routes the nets that its repair touched, both halves of each net
+# that its split stage buffered, and the held nets whose wires stood in a
+# marker of an earlier route pass, all listed in build/cfc_b/5_2_route.routed
+# (467 and 18 on run 9's attempt p); every other net keeps the base's wires.
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 1069
+max = 485
 
 [[mode]]
 name = "func"

@@ -25,25 +25,18 @@ modes func and shift, with every own check passing (runs/9_route.rst).
 wrote its figures into runs/signoff.csv. The views of run 9 are built and
 checked, and doc/integration.rst gives their figures.
 
-Stepping B is signed off in release 1.0 (commit 7d5a442): its ECO on run 9
-(attempt e of runs/9_stepping_b.rst, scripts of commit 1153c02) passed the
-whole `signoff run signoff/cfc_b.toml --record` with SIGNOFF PASS, and its
-figures are in runs/signoff.csv. The ECO added 286 cells and moved 21 (0.67%
-of 45,723, against 3%), kept the clock tree's cells, flops, macros, pins and
-logic as sign-off's frozen check reads them, and met hold at FF with 10 ps
-of uncertainty (+1.2 ps) and 100 ps of maximum transition (worst 96.9 ps).
-That ECO routed every net again, so its clock wires are not the base's.
-
-From this commit on, the stepping B flow is an ECO that keeps the base's
-wires on every net it did not touch (eco/route.py). It is not signed off.
-Run 9's attempts j to m (runs/9_stepping_b.rst) keep every clock net's
-wiring and reroute about 1,000 nets; with the held wires laid as
-obstructions for the detailed router too, attempt k had no routing or DRC
-marker at sign-off, but each attempt left touched nets over 100 ps at SS
-(attempt k 11 pins, worst 113.8 ps; attempt l 3 pins, worst 114.2 ps),
-because the detailed router does not keep them to the layers of their
-guides. signoff/pending lists the misses; `make signoff` at this commit
-fails at cfc_b.
+Stepping B is signed off as an ECO that keeps the base's wires: run
+9_stepping_b, attempt p (runs/9_stepping_b.rst), built by the flow of this
+commit from run 9's final database, passed the whole `signoff run
+signoff/cfc_b.toml --record` with SIGNOFF PASS, and its figures are in
+runs/signoff.csv. The ECO added 148 cells and moved 5 (0.34% of 45,585,
+against 3%), routed 485 nets (467 touched, 18 held nets in markers of an
+earlier pass; sign-off counts 476 nets rerouted), kept every other net's
+wires, clock nets included (789 of 789 as in the base, `make eco-check`),
+kept the clock tree's cells, flops, macros, pins and logic as sign-off's
+frozen check reads them, and met hold at FF with 10 ps of uncertainty
+(+3.7 ps) and 100 ps of maximum transition (worst 94.0 ps). Release 1.0's
+stepping B (commit 7d5a442, attempt e) routed every net again.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -54,28 +47,30 @@ notes for chip integration are doc/integration.rst.
 Stepping A's layout, timing, power and drop figures come from run 9_route
 (flow of commit d4a5379) as read by the whole `signoff run signoff/cfc.toml`
 in modes func and shift, and recorded in runs/signoff.csv; stepping B's
-come from run 9_stepping_b attempt e (ECO scripts of commit 1153c02) as read by the whole `signoff run signoff/cfc_b.toml --record`. Bench, coverage and mutant figures come from
-stepping A's sign-off. Timing is at SS (0.63 V, 100 C), TT and FF with
-extracted parasitics, 5% derates and 10% on the macros.
+come from run 9_stepping_b attempt p (ECO of this commit) as read by the
+whole `signoff run signoff/cfc_b.toml --record`. Bench, coverage and mutant
+figures come from stepping A's sign-off. Timing is at SS (0.63 V, 100 C), TT
+and FF with extracted parasitics, 5% derates and 10% on the macros.
 
-| target | limit | stepping A (run 9_route) | stepping B (release 1.0: run 9_stepping_b, attempt e) |
+| target | limit | stepping A (run 9_route) | stepping B (run 9_stepping_b, attempt p) |
 |---|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | met, +14.6 ps (TNS 0) | met, +13.8 ps (TNS 0) |
-| fabric clock | 3333 ps | met, +1414.7 ps (final stage) | met, +1416.3 ps (final stage) |
-| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +6.5 ps at FF | met, worst +1.2 ps at FF with 10 ps |
-| scan shift | 10 ns on both clocks | setup +393 ps, hold +6.5 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +395 ps, hold +1.2 ps |
-| max transition | 150 ps (B: 100 ps) | met, worst 127.4 ps | met, worst 96.9 ps (clock pins included) |
-| clock transition | 60 ps | met, worst 38.5 ps at TT | met, worst 39.1 ps at TT |
-| ECO share (B) | at most 3% of instances added or moved | - | 0.67% (286 added, 21 moved of 45,723), sign-off goal |
-| hold buffers (B, own script) | under 8% of cell area | - | 6.01% (5,140 hold buffers, 374.7 of 6,231.0 um2; 10 added by the ECO), `make eco-check` |
+| nest clock, setup at SS | 1111 ps, no violation | met, +14.6 ps (TNS 0) | met, +10.4 ps (TNS 0) |
+| fabric clock | 3333 ps | met, +1414.7 ps (final stage) | met, +1414.7 ps (final stage) |
+| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +6.5 ps at FF | met, worst +3.7 ps at FF with 10 ps |
+| scan shift | 10 ns on both clocks | setup +393 ps, hold +6.5 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +393 ps, hold +3.7 ps |
+| max transition | 150 ps (B: 100 ps) | met, worst 127.4 ps | met, worst 94.0 ps (clock pins included) |
+| clock transition | 60 ps | met, worst 38.5 ps at TT | met, worst 38.5 ps at TT |
+| ECO share (B) | at most 3% of instances added or moved | - | 0.34% (148 added, 5 moved of 45,585), sign-off goal |
+| hold buffers (B, own script) | under 8% of cell area | - | 6.03% (5,139 hold buffers, 374.6 of 6,209.5 um2; 9 added by the ECO), `make eco-check` |
 | frozen against the base (B) | ports, logic, clock tree, pins, pin order, outline | - | 0 changes in each, sign-off |
-| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | 3.8% (1,747 of 45,723), `make reports` |
-| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | clk_nest 55.3 ps skew, 334.2 ps insertion at SS; fakerams 44.3 ps ahead |
+| clock wiring against the base (B, own check) | every clock net's shapes and vias as in the base | - | 789 of 789 clock nets as in the base, `make eco-check` |
+| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | not yet read on attempt p |
+| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | clock wires as in the base; own report not yet read on attempt p (sign-off: 58.0 ps skew) |
 | stepping B exposure (own script) | 3% of instances, 8% of cell area | 206 instances (0.45%), 36.2 um2 (0.58%); no hold endpoint at FF with 10 ps, 677 data pins over 100 ps | - |
-| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | 57.6% of the L core |
-| cells | planned about 50,000 instances, ceiling 100,000 | 45,437 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | 45,723 placed standard cells and 11 macros |
+| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | not yet read on attempt p |
+| cells | planned about 50,000 instances, ceiling 100,000 | 45,437 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | 45,585 placed standard cells and 11 macros |
 | outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | same |
-| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker (every net routed again) |
+| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker; 476 nets rerouted (sign-off goal: at most 485, the nets the ECO routed), every other net keeps the base's wires |
 | static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | VDD 1.49%, VSS 1.57% |
 | power | reported | 62.4 mW on the workload, 51.3 mW of it in the fakerams | 62.4 mW on the workload |
 | DRC and LVS | no class beyond a stock block's | pass | pass |
@@ -96,23 +91,24 @@ testbench with coverage and mutants, the testbench at KEY_BYTES = 64 (`make
 bench-64`), the constraints of both modes and both steppings, the flow from
 synthesis to GDS with the repair and threshold stages on the routed
 database, the stepping B ECO (eco/), the own reports and checks, the views
-of both steppings and the integration notes, `make signoff`, and sign-off of
-stepping A (run 9_route) and stepping B in release 1.0 (run 9_stepping_b,
-attempt e). The stepping B ECO that keeps the base's wires: the repair's
-list of touched nets, the route stage that holds every other net's wires
-as special wires and, near the nets it routes, as obstructions (eco/route.py,
-four passes, each later one routing again the nets in the previous pass's
-markers and those over 95 ps on its extracted wires), the clock-wiring
+of both steppings and the integration notes, `make signoff`, sign-off of
+stepping A (run 9_route), and sign-off of stepping B as an ECO that keeps
+the base's wires (run 9_stepping_b, attempt p): the repair takes a driver
+a faster flavour before a larger size, so that most repaired nets keep
+their wires, and lists its touched nets; the route stage holds every other
+net's wires as special wires and, near the nets it routes, as obstructions
+(eco/route.py, four passes, each later one routing again the nets in the
+previous pass's markers and those over 95 ps on its extracted wires); a
+split stage buffers each touched net still over 95 ps halfway to its slow
+loads (eco/split.tcl) and a fifth pass routes the halves; the clock-wiring
 check (`make eco-check`, seen to fail on attempt e's database and on `make
-eco-check-case`), the ECO's report (`make eco-report`, run on attempt j's
-database with stale stepping B reports only) and the sign-off goal on
-rerouted nets.
+eco-check-case`), the ECO's report (`make eco-report`) and the sign-off
+goal on rerouted nets.
 After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
 failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
-formal/. signoff/pending holds the open items of the held-wire ECO
-(cfc_b electrical).
+formal/. signoff/pending is empty.
 
 Release 1.0 is commit 7d5a442: on a clean checkout of
 it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
@@ -122,21 +118,19 @@ empty folder at commit d4a5379 and the ECO's stages ran again at commit
 1153c02, and the stages' content stamps found nothing to rebuild.
 
 Other open items:
-- release 1.1 (stepping B as an ECO that keeps the base's wires) is not
-  made. The held-wire ECO keeps every clock net's wiring (789 of 789 as in
-  the base) and meets setup, hold, frozen items, equivalence and the ECO's
-  budgets, and attempt k passed routing and the kit's deck, but no attempt
-  has met 100 ps on every touched net: the router reroutes some touched
-  nets on M2 and M3 where the base ran them on M4 to M7 (attempts h to m;
-  attempt m, which routes such nets again in later passes, made them worse,
-  8 pins over 100 ps, worst 113.2 ps, at sign-off, which found no
-  routing or DRC marker). The repair's selection and repair targets stay at 90 ps,
-  set from attempt k's measurement of the kept wiring (eco/eco.mk). The
-  route passes need up to 36 GB, so they and the sign-off runs of `make
-  signoff` take turns on a lock. runs/signoff.csv still holds release
-  1.0's cfc_b figures. Release 1.1's release run (a clean checkout with the
-  lock beside it, an empty build folder, `make -j2 signoff THREADS=8` and
-  `make release`, timed) has not run.
+- release 1.1 (stepping B as an ECO that keeps the base's wires) has not
+  had its release run at this commit.
+- the held-wire ECO's route stage needs up to 31 GB in its first pass
+  (36 GB on attempts k and m), and the router's stubborn-tiles iteration
+  took a first pass to 49 GB, where the kernel stopped it (attempts l, m
+  and o); the first pass ends after its sixth iteration, and the route
+  passes and the sign-off runs of `make signoff` take turns on a lock. A
+  first pass that stalls before its sixth iteration can still reach the
+  stubborn-tiles iteration (attempt o).
+- the split stage's buffers are placed with every other cell locked and
+  are not sized; on attempt p the threshold stage found every pin under
+  100 ps after it, and a held net over 95 ps is not split but left to the
+  threshold stage (`_12392_`, whose driver it took one flavour faster).
 - the full rebuild from an empty build folder ran at commit d4a5379 (run 9:
   base to GDS, stepping A signed off, stepping B attempt d). The two later
   commits changed the ECO's repair and the records, so at the release commit
