@@ -592,7 +592,7 @@ The first try gave the buffer every load of the net. ``net7052``'s driver
 has 13 loads within 12 um and one clock gate's enable 50 um away, and with
 all 14 behind the buffer the threshold stage read 15 pins over 100 ps,
 worst 132.9 ps at that enable; the four placement-buffer nets were under
-the limit. The second try, the flow of this commit:
+the limit. The second try, the flow of commit 63f19f8:
 
 .. code-block:: text
 
@@ -624,3 +624,7 @@ moved (0.34%), 476 nets rerouted against the goal of at most 485 (the nets
 the ECO routed, build/cfc_b/5_2_route.routed). Its figures replaced release
 1.0's cfc_b rows in runs/signoff.csv. The layout picture is
 runs/9_stepping_b.png (the final stage's).
+
+Release 1.1 (commit 63f19f8) is attempt p: ``make -j2 signoff THREADS=8``
+and ``make release`` on a clean checkout of that commit, with this build
+folder, passed at both levels (runs/release_1.1.rst).

@@ -335,7 +335,7 @@ without taps. The record of each run is in the file of its name.
      - 45,580 placed (143 added, 13 moved; 1,069 nets routed)
      - not reported
    * - 9_stepping_b (n)
-     - working copy after b4548f0 (attempt n's repair and route passes, which this commit's flow keeps)
+     - working copy after b4548f0 (attempt n's repair and route passes, which commit 63f19f8's flow keeps)
      - as m with a faster flavour before a larger size in the repair, threshold stage (not signed off: 6 pins over 100 ps, worst 112.4 ps, on the stage's extraction)
      - +10.5 (threshold stage)
      - 0
@@ -347,7 +347,7 @@ without taps. The record of each run is in the file of its name.
      - 461 nets touched, 479 routed
      - not reported
    * - 9_stepping_b (p)
-     - this commit's flow (attempt n's repair and four passes, split stage, fifth pass)
+     - commit 63f19f8's flow (attempt n's repair and four passes, split stage, fifth pass)
      - stepping B ECO keeping the base's wires, final (sign-off: SIGNOFF PASS)
      - +10.4
      - 0

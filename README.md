@@ -26,8 +26,8 @@ wrote its figures into runs/signoff.csv. The views of run 9 are built and
 checked, and doc/integration.rst gives their figures.
 
 Stepping B is signed off as an ECO that keeps the base's wires: run
-9_stepping_b, attempt p (runs/9_stepping_b.rst), built by the flow of this
-commit from run 9's final database, passed the whole `signoff run
+9_stepping_b, attempt p (runs/9_stepping_b.rst), built by the flow of
+commit 63f19f8 (release 1.1) from run 9's final database, passed the whole `signoff run
 signoff/cfc_b.toml --record` with SIGNOFF PASS, and its figures are in
 runs/signoff.csv. The ECO added 148 cells and moved 5 (0.34% of 45,585,
 against 3%), routed 485 nets (467 touched, 18 held nets in markers of an
@@ -38,6 +38,12 @@ frozen check reads them, and met hold at FF with 10 ps of uncertainty
 (+3.7 ps) and 100 ps of maximum transition (worst 94.0 ps). Release 1.0's
 stepping B (commit 7d5a442, attempt e) routed every net again.
 
+Release 1.1 is commit 63f19f8: on a clean checkout of it, `make -j2 signoff
+THREADS=8` gave SIGNOFF PASS at both levels with every own check passing,
+and `make release` gave SIGNOFF PASS at both levels (runs/release_1.1.rst).
+Its build folder held run 9's base and attempt p's stepping B, and the
+stages' content stamps found nothing to rebuild.
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
 notes for chip integration are doc/integration.rst.
@@ -47,7 +53,7 @@ notes for chip integration are doc/integration.rst.
 Stepping A's layout, timing, power and drop figures come from run 9_route
 (flow of commit d4a5379) as read by the whole `signoff run signoff/cfc.toml`
 in modes func and shift, and recorded in runs/signoff.csv; stepping B's
-come from run 9_stepping_b attempt p (ECO of this commit) as read by the
+come from run 9_stepping_b attempt p (ECO of commit 63f19f8) as read by the
 whole `signoff run signoff/cfc_b.toml --record`. Bench, coverage and mutant
 figures come from stepping A's sign-off. Timing is at SS (0.63 V, 100 C), TT
 and FF with extracted parasitics, 5% derates and 10% on the macros.
@@ -64,10 +70,10 @@ and FF with extracted parasitics, 5% derates and 10% on the macros.
 | hold buffers (B, own script) | under 8% of cell area | - | 6.03% (5,139 hold buffers, 374.6 of 6,209.5 um2; 9 added by the ECO), `make eco-check` |
 | frozen against the base (B) | ports, logic, clock tree, pins, pin order, outline | - | 0 changes in each, sign-off |
 | clock wiring against the base (B, own check) | every clock net's shapes and vias as in the base | - | 789 of 789 clock nets as in the base, `make eco-check` |
-| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | not yet read on attempt p |
-| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | clock wires as in the base; own report not yet read on attempt p (sign-off: 58.0 ps skew) |
+| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | 4.3% (1,954 of 45,585), `make reports` |
+| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | clk_nest 58.0 ps skew, 337.7 ps insertion at SS; fakerams 46.1 ps ahead (clock cells and wires as in the base) |
 | stepping B exposure (own script) | 3% of instances, 8% of cell area | 206 instances (0.45%), 36.2 um2 (0.58%); no hold endpoint at FF with 10 ps, 677 data pins over 100 ps | - |
-| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | not yet read on attempt p |
+| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | 57.5% of the L core |
 | cells | planned about 50,000 instances, ceiling 100,000 | 45,437 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | 45,585 placed standard cells and 11 macros |
 | outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | same |
 | routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker; 476 nets rerouted (sign-off goal: at most 485, the nets the ECO routed), every other net keeps the base's wires |
@@ -110,16 +116,18 @@ event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
 formal/. signoff/pending is empty.
 
-Release 1.0 is commit 7d5a442: on a clean checkout of
-it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
+Release 1.1 is commit 63f19f8 (above and runs/release_1.1.rst). Release
+1.0 is commit 7d5a442: on a clean checkout of it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
 own check passing, and `make release` gave SIGNOFF PASS at both levels
 (runs/release_1.0.rst). Its build folder was run 9's: the base came from an
 empty folder at commit d4a5379 and the ECO's stages ran again at commit
 1153c02, and the stages' content stamps found nothing to rebuild.
 
 Other open items:
-- release 1.1 (stepping B as an ECO that keeps the base's wires) has not
-  had its release run at this commit.
+- the sign-off goal on rerouted nets allows the nets the ECO routed (485),
+  which are the 467 nets its repair and split stage touched and 18 held
+  nets whose wires stood in a marker of an earlier route pass; sign-off
+  counted 476 nets rerouted, more than the 467 touched ones.
 - the held-wire ECO's route stage needs up to 31 GB in its first pass
   (36 GB on attempts k and m), and the router's stubborn-tiles iteration
   took a first pass to 49 GB, where the kernel stopped it (attempts l, m
@@ -132,16 +140,18 @@ Other open items:
   100 ps after it, and a held net over 95 ps is not split but left to the
   threshold stage (`_12392_`, whose driver it took one flavour faster).
 - the full rebuild from an empty build folder ran at commit d4a5379 (run 9:
-  base to GDS, stepping A signed off, stepping B attempt d). The two later
-  commits changed the ECO's repair and the records, so at the release commit
-  the base's stages were taken from that build by their content stamps and
-  only the ECO's stages ran again; no empty-folder build of the release
-  commit itself has run. At a fixed thread count the base rebuilds byte for
-  byte (run 8's final database, runs/8_route.rst), which was not checked
-  again on this machine.
-- stepping B's hold at FF is met by 1.2 ps at sign-off, with the 10 ps of
-  uncertainty; the slack is thin, and sign-off's figure is the only one
-  that judges it.
+  base to GDS, stepping A signed off, stepping B attempt d). At both
+  releases the base's stages were taken from that build by their content
+  stamps. Release 1.1's stepping B was built with the release's scripts in
+  two runs (attempt n to the fourth route pass, attempt p from the split
+  stage on); no single `make stepping-b` from an empty stepping B folder at
+  the release commit has run, and no empty-folder build of either release
+  commit. At a fixed thread count the base rebuilds byte for byte (run 8's
+  final database, runs/8_route.rst), which was not checked again on this
+  machine.
+- stepping B's hold at FF is met by 3.7 ps at sign-off (attempt p), with
+  the 10 ps of uncertainty; the slack is thin, and sign-off's figure is the
+  only one that judges it.
 - the clock stage takes 28 minutes on this machine (51 in run 8 on the
   former one): about half to build and balance the trees, and setup repair
   moves that cost about 3 s each, so setup repairs are bounded. A probe
