@@ -628,3 +628,6 @@ runs/9_stepping_b.png (the final stage's).
 Release 1.1 (commit 63f19f8) is attempt p: ``make -j2 signoff THREADS=8``
 and ``make release`` on a clean checkout of that commit, with this build
 folder, passed at both levels (runs/release_1.1.rst).
+A rebuild of stepping B from an empty folder at commit 63f19f8, in one
+``make stepping-b``, gave attempt p's final database, DEF and netlist byte
+for byte (runs/release_1.1.rst).

@@ -72,7 +72,20 @@ commit's scripts, in two runs of ``make stepping-b THREADS=8``: attempt n
 ran the repair and the four route passes, and attempt p, after the fourth
 pass's output files were renamed to the names the release's eco/eco.mk
 gives them, ran the split stage, the fifth pass, the threshold and final
-stages (runs/9_stepping_b.rst). No single ``make stepping-b`` from an empty
-build/cfc_b at the release commit has run, so that the ECO rebuilds its
-database exactly is not shown. The later commits change records and
-documents only.
+stages (runs/9_stepping_b.rst).
+
+After the release run, ``make stepping-b BUILD_B=build/cfc_b_r THREADS=8``
+on the same clean checkout of commit 63f19f8 built stepping B again from
+an empty folder on the same base, in one run of 3,363 s (repair 254 s, first
+pass 882 s, second 653 s, fourth 274 s, split 51 s, final 144 s). Its
+outputs, compared with md5sum against attempt p's: the repair's database
+and touched list, every route pass's database and the first pass's marker
+report, the split database and touched list, the routed list, the
+threshold stage's swaps, and the final database, DEF and netlist are equal
+byte for byte. The SPEF differs in its date line only, the SDC in the order
+of two derate lines (the same lines when sorted), and the GDS in its
+library and structure dates only (1 BGNLIB and 227 BGNSTR records of
+10,051,292; every other record equal). The rebuilt database was not signed
+off on its own, since it equals the signed-off one. No empty-folder build
+of the base at the release commit has run. The later commits change
+records and documents only.

@@ -144,9 +144,10 @@ Other open items:
   releases the base's stages were taken from that build by their content
   stamps. Release 1.1's stepping B was built with the release's scripts in
   two runs (attempt n to the fourth route pass, attempt p from the split
-  stage on); no single `make stepping-b` from an empty stepping B folder at
-  the release commit has run, and no empty-folder build of either release
-  commit. At a fixed thread count the base rebuilds byte for byte (run 8's
+  stage on); one `make stepping-b` from an empty stepping B folder on the
+  release checkout then gave the same final database, DEF and netlist byte
+  for byte (runs/release_1.1.rst). No empty-folder build of the base at
+  either release commit has run. At a fixed thread count the base rebuilds byte for byte (run 8's
   final database, runs/8_route.rst), which was not checked again on this
   machine.
 - stepping B's hold at FF is met by 3.7 ps at sign-off (attempt p), with
