@@ -12,9 +12,12 @@ read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/wire_rc.tcl
+source flow/targets.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set stem [file rootname $::env(ODB_OUT)]
+set limits [loaded_limits]
+set slew_limit [dict get $limits max_transition]
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -96,15 +99,23 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # slews, by driver size first
 # In run 5 a second round's slew repair put BUFx2 wire buffers on two
 # critical nets, and each cost 56 to 60 ps once routed. Drivers of pins
-# over 130 ps at SS are therefore sized up first, and the buffering repair
-# that follows leaves every net within 30 ps of failing setup alone.
-# The limit is lowered in this session only, to list the pins over 130 ps.
-set data_slew_limit 130
+# over the target at SS are therefore sized up first, and the buffering
+# repair that follows leaves every net within 30 ps of failing setup alone.
+# The limit is lowered in this session only, to list the pins over it.
+# The target is 20 ps under the loaded limit: 130 ps on cfc (stepping A's
+# 150), 80 ps on cfc64 (stepping B's 100). The whole design is routed again
+# below from the same guides, and stepping B measured rises of 12 to 30 ps
+# on a rerouted net and up to 17 ps on a neighbour (runs/9_stepping_b.rst);
+# the threshold stage that follows needs no new wire and takes the drivers
+# of pins still over 5 ps under the limit a flavour faster.
+set slew_margin 20.0
+set data_slew_limit [expr {$slew_limit - $slew_margin}]
 set critical_slack 30.0
 proc slew_pins {limit} {
+  global slew_limit
   set_max_transition $limit [current_design]
   with_output_to_variable report {report_check_types -max_slew -violators}
-  set_max_transition 150 [current_design]
+  set_max_transition $slew_limit [current_design]
   set pins {}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -174,7 +185,7 @@ utl::info FLW 65 "[llength $held] nets within $critical_slack ps of failing setu
 if {[llength $held]} {
   set_dont_touch $held
 }
-repair_design -slew_margin 13 -cap_margin 10
+repair_design -slew_margin [expr {round(100 * $slew_margin / $slew_limit)}] -cap_margin 10
 if {[llength $held]} {
   unset_dont_touch $held
 }
@@ -190,8 +201,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 # Legalization and the reroute took up to 14 ps of hold from paths repaired
 # to 10 ps in run 7, so hold is repaired to 15 ps, the base margin that
-# stepping B needs as well.
-repair_timing -hold -hold_margin 15 -max_utilization 80
+# stepping B needs as well: 20 ps over the hold limit of the SDC's 5 ps.
+# Where the loaded SDC carries stepping B's 10 ps itself (cfc64), the margin
+# is the same 20 ps over the limit, 10 ps beyond its uncertainty, and not
+# cfc's 15 ps stacked on it.
+set hold_margin [expr {20.0 - [dict get $limits hold_uncertainty]}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 100
 

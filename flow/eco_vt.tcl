@@ -180,11 +180,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # slews by a faster driver
 # A stronger flavour of the same size drives its net faster and needs no new
 # wire. Drivers of pins over the slew target at SS take it where hold
-# allows: 145 ps against the limit of 150, unless the caller sets
-# SLEW_TARGET and SLEW_LIMIT, as stepping B does. Flops, latches and clock
-# gates keep their master, as in the passes above.
-set slew_target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : 145}]
-set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 150}]
+# allows: 5 ps under the limit of the loaded SDC (145 ps of cfc's 150, 95 ps
+# of cfc64's 100), since no wire changes after this stage, unless the
+# caller sets SLEW_TARGET and SLEW_LIMIT, as stepping B does. Flops,
+# latches and clock gates keep their master, as in the passes above.
+source flow/targets.tcl
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : [dict get [loaded_limits] max_transition]}]
+set slew_target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : $slew_limit - 5}]
 set_max_transition $slew_target [current_design]
 with_output_to_variable report {report_check_types -max_slew -violators}
 set_max_transition $slew_limit [current_design]

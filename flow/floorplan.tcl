@@ -43,8 +43,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $rams] != 11} {
-  utl::error FLW 21 "expected 11 macros, found [llength $rams]"
+# The macros are counted by unit below: one key-store bank at KEY_BYTES = 64
+# (8 macros), two at 128 (11 macros).
+if {[llength $rams] ni {8 11}} {
+  utl::error FLW 21 "expected 8 or 11 macros, found [llength $rams]"
 }
 
 # Every DFFHQN becomes an SDFH at scan insertion, and placement repair adds
@@ -124,7 +126,8 @@ foreach names [dict values $groups] {
 }
 set key_banks [lsort $key_banks]
 set tree [lsort $tree]
-if {[llength $key_banks] != 2 || [llength $fifo] != 2 || $stream_table eq "" || [llength $tree] != 2} {
+if {[llength $key_banks] ni {1 2} || [llength $fifo] != 2 || $stream_table eq "" || [llength $tree] != 2
+    || [llength $rams] != 3 * [llength $key_banks] + 5} {
   utl::error FLW 23 "macro groups found: key store $key_banks, FIFO $fifo, stream table $stream_table, tree $tree"
 }
 
@@ -162,9 +165,20 @@ if {$store_channel > 14 * $dbu} {
 
 # key store
 # Bank halves face each other across their channel, and the parity column
-# faces the key fetch at the pinch.
+# faces the key fetch at the pinch. Two banks fill the north edge of the west
+# arm from its west end. A single bank (KEY_BYTES = 64) leaves room on that
+# edge, and stands KEY_BANK_OFFSET um east of the arm's west end, chosen in
+# doc/plan.rst from placement and global-route figures. An offset is 0, or
+# leaves rows of at least 14 um west of the bank.
 set store_y [expr {$core_top - [snap [$store getHeight] $row_height ceil]}]
-set x $core_left
+set bank_offset 0
+if {[llength $key_banks] == 1} {
+  set bank_offset [snap [expr {$::env(KEY_BANK_OFFSET) * $dbu}] $grid]
+  if {$bank_offset != 0 && $bank_offset < 14 * $dbu + 2 * $side_halo} {
+    utl::error FLW 31 "a key bank [microns $bank_offset] um from the west edge leaves rows under 14 um beside it"
+  }
+}
+set x [expr {$core_left + $bank_offset}]
 set channels {}
 foreach bank $key_banks {
   lassign $bank west east
@@ -216,6 +230,24 @@ place_macro -macro_name $level2 -location [list [microns $column_x] [microns $tr
 set table_y [snap [expr {($tree_y + [$node getHeight] + $inner_y - [$table getHeight]) / 2}] $grid]
 set table_x [snap [expr {$column_x - [$table getWidth] / 2}] $site_width ceil]
 place_macro -macro_name $stream_table -location [list [microns $table_x] [microns $table_y]] -orientation R0
+
+# The column must fit the lower band with the halos of each pair of
+# neighbours apart, and its top must stay at or under the band's top edge.
+set column [list [expr {$core_bottom + [$table getHeight]}] $tree_y \
+  [expr {$tree_y + [$node getHeight]}] $table_y \
+  [expr {$table_y + [$table getHeight]}] $inner_y]
+set column_gaps {}
+foreach {top bottom} $column {
+  lappend column_gaps [expr {$bottom - $top}]
+}
+foreach gap [lrange $column_gaps 0 1] name {"FIFO and tree" "tree and stream table"} {
+  if {$gap < 2 * $side_halo} {
+    utl::error FLW 30 "macro column: [microns $gap] um between $name, under two halos"
+  }
+}
+if {[lindex $column_gaps 2] < 0} {
+  utl::error FLW 30 "macro column: the stream table ends [microns [expr {-[lindex $column_gaps 2]}]] um above the lower band"
+}
 
 foreach inst $rams {
   set box [$inst getBBox]
@@ -423,6 +455,10 @@ foreach inst $rams {
     [microns [$halo xMin]] [microns [$halo yMin]] [microns [$halo xMax]] [microns [$halo yMax]]]
 }
 puts $report [format "  key-store channel   %8.3f um" [microns $store_channel]]
+puts $report [format "  key banks           %8d, offset %.3f um from the west edge, %.3f um to the inner corner" \
+  [llength $key_banks] [microns $bank_offset] [microns [expr {$inner_x - $store_right}]]]
+puts $report [format "  macro column        %8.3f um of lower band: gaps %.3f (FIFO to tree), %.3f (tree to table), %.3f (table to band top)" \
+  [microns [expr {$inner_y - $core_bottom}]] {*}[lmap gap $column_gaps {microns $gap}]]
 set edges [dict create]
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]

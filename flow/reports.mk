@@ -12,7 +12,9 @@ define have_inputs
 	@for file in $(1); do test -r $$file || { echo "reports: FAIL cannot read $$file"; exit 1; }; done
 endef
 
-reports: reports-stepping-b reports-utilization reports-vt-share reports-clock reports-paths
+REPORT_SET ?= reports-stepping-b reports-utilization reports-vt-share reports-clock reports-paths
+
+reports: $(REPORT_SET)
 
 # stepping B exposure, one session a mode
 reports-stepping-b:

@@ -12,18 +12,20 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
 	$(call run,env ODB_IN=$(@D)/4_cts.odb SDC_FILE=$(FUNC_SDC) REPORT=$(@D)/5_1_grt.rpt ODB_OUT=$@ $(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 # detailed route
+# The whole-design routes here and in the repair below take their turn on
+# the memory lock with stepping B's route passes and the sign-off runs.
 $(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/settings.tcl FORCE
 	$(call stamp,)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
-	$(call run,env ODB_IN=$(@D)/5_1_grt.odb ODB_OUT=$@ $(OPENROAD) flow/detail_route.tcl,5_2_route)
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$(@D)/5_1_grt.odb ODB_OUT=$@ $(OPENROAD) flow/detail_route.tcl,5_2_route)
 
 # repair on the routed database, from extracted parasitics
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb flow/eco.tcl flow/settings.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
 	$(call stamp,)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
-	$(call run,env ODB_IN=$(@D)/5_2_route.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ $(OPENROAD) flow/eco.tcl,5_3_eco)
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$(@D)/5_2_route.odb SDC_FILE=$(FUNC_SDC) ODB_OUT=$@ $(OPENROAD) flow/eco.tcl,5_3_eco)
 
 # faster thresholds on what still fails, with no change to the wires
 # The swaps are chosen on extracted parasitics and applied in a session of

@@ -171,6 +171,39 @@ foreach inst $rams {
   }
 }
 
+# macro places
+# The key-store halves stand against the north edge of the west arm, within
+# a row of it, and the stream table, tree and FIFO macros stand in the lower
+# band, under the notch's floor less the core margin. One bank (KEY_BYTES =
+# 64) or two are found by their masters.
+set core_box [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set band_top [expr {$notch_y - ([$die_box yMax] - [$core_box yMax])}]
+set arm_right [expr {$notch_x - ([$die_box xMax] - [$core_box xMax])}]
+set halves 0
+foreach inst $rams {
+  set name [string map {\\ {}} [$inst getName]]
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  if {[string match *u_key_store* $name]} {
+    if {[$box xMax] > $arm_right} {
+      fail "key-store macro $name reaches past the west arm"
+    }
+    if {$master eq "fakeram_256x128"} {
+      incr halves
+      if {[$core_box yMax] - [$box yMax] >= $row_height} {
+        fail "key-store macro $name stands [format %.3f [expr {double([$core_box yMax] - [$box yMax]) / $dbu}]] um below the north edge"
+      }
+    }
+  } elseif {[$box yMax] > $band_top} {
+    fail "macro $name ends above the lower band"
+  }
+}
+if {$halves ni {2 4}} {
+  fail "$halves key-store halves, expected one bank (2) or two (4)"
+}
+
 # pin edges
 # L2 pins lie on the notch edges, in the half of each edge next to the inner
 # corner, issue pins on the west edge, the rest on the south edge.

@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("key_bytes", type=int)
     parser.add_argument("directory", type=Path)
+    parser.add_argument("--flow-sdc", nargs="+", help="the constraints that the level's flow reads")
     args = parser.parse_args()
     if not 64 <= args.key_bytes <= 128:
         print(f"key_bytes_design: KEY_BYTES {args.key_bytes} is outside 64 to 128", file=sys.stderr)
@@ -36,6 +37,8 @@ def main():
 
     design = json.loads(Path("design.json").read_text())
     design["files"] = [str(top) if name == TOP_SOURCE else name for name in design["files"]]
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
     design["bench"]["plusargs"] = [f"{run} +key_bytes={args.key_bytes}" for run in design["bench"]["plusargs"]]
     (args.directory / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     return 0

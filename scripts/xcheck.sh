@@ -15,9 +15,10 @@ fi
 rtl_files=${RTL:-$(ls rtl/*.sv)}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 cell_lib=$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-out=build/xcheck
+# XCHECK_OUT can name the output folder
+out=${XCHECK_OUT:-build/xcheck}
 if [ -n "$patch_file" ]; then
-  out=build/xcheck/$(basename "$patch_file" .patch)
+  out=$out/$(basename "$patch_file" .patch)
 fi
 
 for tool in yosys iverilog vvp; do

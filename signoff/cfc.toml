@@ -4,7 +4,6 @@ design = "$design"
 # CI places the design only, and judges the outline on that database
 [vars]
 odb = "build/cfc/6_final.odb"
-# make bench-64 names the build at KEY_BYTES = 64
 design = "design.json"
 
 [files]
