@@ -289,3 +289,72 @@ case (doc/plan.rst, RTL freeze).
      - Own Verilator runs from random starts (72 of 72 pass); sign-off's
        gate-level simulation from three random starts.
      - yes
+
+Derivative cfc64
+----------------
+
+The plan of the derivative for keys of up to 64 bytes (doc/plan.rst,
+Derivative cfc64) was read against the requirements with the released
+cfc's documents and floorplan script, working concrete cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 24 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Exists
+   * - D1
+     - Stepping B's 100 ps from the first run with cfc's stage scripts: the
+       routed-database repair sizes only drivers of pins over 130 ps and
+       sets the limit back to 150 ps, and the threshold stage aims at
+       145 ps, so a data pin routed out at 100 to 130 ps reaches sign-off
+       unchanged. Run 9's base, repaired toward 100 ps before routing,
+       ended with 677 data pins over 100 ps (worst 127.4 ps). cfc's hold
+       margins, stacked on the 10 ps of stepping B's constraints, would aim
+       at 20 to 25 ps.
+     - high
+     - The repair on the routed database and the threshold stage read the
+       slew limit and the hold uncertainty of the loaded SDC
+       (flow/targets.tcl): drivers of pins over 20 ps under the limit are
+       sized up and nets buffered to it, hold is repaired to 20 ps over
+       the limit whatever part of it the SDC holds, and the threshold stage
+       aims at 5 ps under the limit. cfc's figures (130 ps, 15 ps of
+       margin, 145 ps) follow unchanged from its SDC.
+     - cfc64's first full sign-off (electrical, and hold at FF); cfc's
+       final database, DEF and netlist rebuilt with the changed scripts,
+       compared by md5 with the released build (runs/10_cfc64.rst).
+     - see runs/10_cfc64.rst
+   * - D2
+     - ``make signoff`` time: run one after another, cfc (136 min to GDS),
+       stepping B (56 min), the sign-offs (54 min) and cfc64's base and
+       sign-off come to about 6.7 hours; side by side without a lock,
+       cfc64's detailed route beside an ECO route pass exceeds 48 GB, and
+       22 threads oversubscribe 15 cores.
+     - medium
+     - ``make -j3 signoff THREADS=8``: the two bases side by side (cfc at
+       the 8 threads it was released at, since a detailed route repeats
+       only at its thread count, and cfc64 at 7), then stepping B; every
+       whole-design detailed route, ECO route pass and sign-off run under
+       one memory lock.
+     - The release run from an empty build folder, with its measured time
+       and peak memory.
+     - planned
+   * - D3
+     - Naming the top cell ``cfc64`` breaks the bench and sign-off: the
+       testbench instantiates ``cfc`` by name, a wrapper would test
+       ``KEY_BYTES`` = 128 on RTL and prefix every instance, so that the
+       crossing entries match nothing, and build/cfc64/ is already written
+       with top ``cfc``.
+     - medium
+     - The top module and cell stay ``cfc``. make writes a design file
+       whose top source defaults ``KEY_BYTES`` to 64
+       (scripts/key_bytes_design.py, build/cfc64/design/), which
+       signoff/cfc64.toml reads. The integration notes say that a chip
+       with both revisions renames one of them.
+     - ``make bench-64`` in CI; cfc64's whole sign-off (bench on RTL and
+       netlists, crossings).
+     - yes

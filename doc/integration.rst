@@ -402,3 +402,13 @@ without layout. The figures below rest on them and are estimates.
 No port arc of the timing models passes through an SRAM, so the
 clock-to-output, setup and hold figures above do not rest on the typical
 view.
+
+Derivative cfc64
+----------------
+
+A derivative for cores whose sort keys are at most 64 bytes, cfc64, is in
+layout (doc/plan.rst, Derivative cfc64); its views and its notes follow with
+its release. Its top cell and module are named ``cfc``, as in both steppings,
+so that the testbench and the sign-off's crossing entries name the same
+objects as the hand-off. A chip that carries cfc64 beside cfc must rename
+one of the two cells, with its views, before they are read together.
