@@ -356,8 +356,8 @@ bits.
 
 Both layouts fill the 256 words of a bank exactly (64 streams, 2 slots, 2
 chunks per bank). At 64 bytes the key store has three macros and the block
-eight. That build is synthesized and passes the testbench runs
-(``make bench-64``), but it is not signed off.
+eight. That build passes the testbench runs (``make bench-64``) and is laid
+out as the level cfc64 (Derivative cfc64).
 
 Every bank is single-ported and takes one access a cycle. Tie reads come
 first, then the reads that form codewords, then key fetch writes. A window
@@ -1294,8 +1294,9 @@ instances. The limits keep a ceiling of 100,000.
 
 Key fetch is the largest unit, with its skid, beat, carry and window
 registers of 512 bits each and the byte rotator between them. At
-``KEY_BYTES`` = 64 the synthesis gives 31,415 cells and 4,367 um2, with 8
-macros.
+``KEY_BYTES`` = 64 the synthesis gave 31,415 cells and 4,367 um2, with 8
+macros, before the RTL freeze; the frozen RTL gives 31,408 cells and
+4,411.2 um2 (``make synth-64``, run 10_cfc64).
 
 Stepping B
 ----------
@@ -1344,6 +1345,170 @@ bounds the added and moved cells to 3% of the placed cells. ``make
 eco-check`` checks what sign-off has no figure for: flops, clock gates and
 macros keep their master and place, and hold buffers (the repair's
 ``hold*`` cells, the base's included) stay under 8% of the cell area.
+
+Derivative cfc64
+----------------
+
+cfc64 is the block built at ``KEY_BYTES`` = 64 for cores whose sort keys are
+at most 64 bytes: the same RTL with one key-store bank of three macros (Key
+store), eight macros in all, laid out on its own smaller L and signed off as a
+level of its own. cfc and its stepping B stay as released.
+
+Level and names
+~~~~~~~~~~~~~~~
+
+The level is ``cfc64``: signoff/cfc64.toml, its limits in
+signoff/cfc64.limits.toml and its build in build/cfc64/. The top module and
+cell stay ``cfc`` (design review, D3). make writes a copy of the design
+description into build/cfc64/design/ whose top source defaults ``KEY_BYTES``
+to 64 (scripts/key_bytes_design.py), and the flow synthesizes that source, so
+the bench, the sign-off's crossing entries and the GDS name the same objects.
+Any make target of the base is made for cfc64 as ``TARGET-64``
+(``synth-64``, ``place-64``, ``final-64``, ``signoff-64``), at 7 threads,
+since a detailed route repeats only at its thread count. Clocks, modes and
+ports are cfc's.
+
+Limits
+~~~~~~
+
+cfc64 takes stepping B's limits from its first run: 10 ps of hold
+uncertainty and 100 ps of maximum transition on data nets, with everything
+else as cfc (constraints/func_b.sdc and shift_b.sdc). A derivative taped out
+after the test-chip correlation takes the correlated limits in its base flow,
+so it has no ECO level. Its cell ceiling is 90,000, and the two throughput
+goals are cfc's, measured by the bench at 64 bytes. The die-area goal joins
+the locked limits from the first placement (below).
+
+The flow's stages up to global routing keep cfc's margins, which are
+relative to the loaded limits: slews are repaired with a 33% margin, so to
+67 ps on cfc64 (100 ps on cfc), and hold to 10 ps over the loaded
+uncertainty. The repair on the routed database and the threshold stage read
+the slew limit and the hold uncertainty of the loaded constraints
+(flow/targets.tcl, design review D1), with margins chosen for a full route
+rather than cfc's stacked on stepping B's: the repair sizes up the drivers
+of pins over 20 ps under the limit (130 ps on cfc, 80 ps on cfc64) and
+buffers nets to it, since the design is routed again from its guides after
+it and stepping B measured rises of 12 to 30 ps on a rerouted net; it
+repairs hold to 20 ps over the limit whatever part of it the SDC holds (15 ps
+over cfc's 5 ps, 10 ps over cfc64's 10 ps); and the threshold stage, which
+changes no wire, takes drivers of pins over 5 ps under the limit a flavour
+faster (145 ps on cfc, 95 ps on cfc64). cfc's final database, DEF and
+netlist rebuilt with these scripts are byte for byte the released ones
+(runs/10_cfc64.rst).
+
+Outline
+~~~~~~~
+
+The floorplan sizes the outline by cfc's rule from the derivative's netlist.
+The first placement (run 10_cfc64) gave the outline below beside the
+estimate; its die area, 18,587.8 um2, is the figure for the die-area goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Estimate
+     - Run 10_cfc64
+   * - Standard cells after synthesis
+     - 4,367 um2
+     - 4,397.8 um2 (31,408 cells, 5,798 flops)
+   * - Scan and repair allowances
+     -
+     - 422.7 um2 and 351.8 um2
+   * - Macros
+     - 4,380 um2
+     - 4,379.7 um2 (8)
+   * - Core area (54% sized utilization)
+     - about 17,300 um2
+     - 17,300.0 um2
+   * - Box, width by height
+     - about 186 um by 117 um
+     - 185.76 um by 116.64 um
+   * - Notch, width by height
+     - about 65 um by 48 um
+     - 64.80 um by 47.52 um, from (120.96, 69.12)
+   * - Die area (the L)
+     -
+     - 18,587.8 um2 (cfc: 25,604.8 um2)
+   * - West arm and lower band inside the core
+     - about 116 um wide, 65 um tall
+     - 116.64 um wide, 64.80 um tall
+   * - Utilization over the L core
+     -
+     - 51.2% at floorplan, 57.8% after placement, 62.4% after global routing
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script finds the key store's banks by their shared address
+nets, one or two, and stops on any other set. The bank stands against the
+north edge of the west arm, its two halves mirrored to face one 8.3 um
+channel and the parity macro at the side nearest the pinch, from y 30.24 um
+to the core's top. A single bank leaves room on that edge, so its place
+along it is a choice (``KEY_BANK_OFFSET``, from the arm's west end, 0 or at
+least 14 um of rows plus the halos). Three places were placed and routed
+globally (run 10_cfc64, records in runs/10_cfc64.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (after placement)
+     - At the west end (0 um)
+     - 21.6 um east
+     - 43.2 um east
+   * - Room between bank and inner corner
+     - 66.5 um
+     - 44.9 um
+     - 23.3 um
+   * - Write bus, mean half perimeter
+     - 32.2 um
+     - 27.5 um
+     - 36.3 um
+   * - Read bus, mean half perimeter
+     - 33.7 um
+     - 40.4 um
+     - 36.7 um
+   * - Timing repair buffers
+     - 8,611 (786.7 um2)
+     - 9,354 (843.6 um2)
+     - 10,134 (941.2 um2)
+   * - Worst setup slack into the tree (the step loop)
+     - +4.3 ps
+     - +6.2 ps
+     - +6.3 ps
+   * - Global route, wire and overflow
+     - 359,263 um, none
+     - 395,107 um, none
+     - see runs/10_cfc64.rst
+
+The write bus (512 data and 64 parity bits) comes from key fetch at the
+pinch, and the compare's read goes from the channel toward the tree. At
+21.6 um the write bus is 4.7 um shorter on average, but the bank stands
+between the read bus and the tree, and the read bus, the repair buffers and
+the routed wire all grow. At 43.2 um key fetch, whose 512-bit registers need
+the room at the pinch, is squeezed out of it, the write bus grows again and
+the global route needs extra iterations against overflow. At the west end
+the write bus runs over the bank's east half on M6 (the macros block only M1
+to M4), and the whole global route has no overflow, with 7.3% of M5 and
+16.5% of M6 in use. Its M6 map is hottest just under the notch's floor,
+where the L2 return's lower lanes leave the notch's south edge, and around
+the tree macros, without an overflowing cell. The bank therefore stands at
+the west end, as in cfc.
+
+The stream table, the two tree macros and the two FIFO macros stack in one
+column from the pinch to the south edge, centred on the core (x about 93 um)
+and clear of the bank. In the 64.8 um lower band they fit only with the tree
+macros back to back: the script places them and stops unless each pair of
+neighbours is at least two halos apart and the column stays in the band. The
+gaps are 4.32 um (FIFO to tree), 3.92 um (tree to table) and 2.16 um (table
+to the band's top). Pins keep cfc's edges and layers: L2 on the two notch
+edges (71.3 to 89.6 um of the 47.5 um west notch edge from its foot, 123.1 to
+143.9 um on the south notch edge), issue on the west edge under the bank,
+store queue and AHB on the south edge. The floorplan check
+(``make check-floorplan-64``) holds cfc64 to the same targets as cfc,
+with the bank on the north edge and the column in the lower band.
 
 Models
 ------

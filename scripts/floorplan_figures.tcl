@@ -105,7 +105,7 @@ set ::env(QT_QPA_PLATFORM) offscreen
 foreach layer {M2 M3 M4 M5 M6} {
   gui::set_heatmap Routing Layer $layer
   gui::set_heatmap Routing rebuild
-  save_image -width 1000 \
+  save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1000}] \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Routing Congestion} true} \
