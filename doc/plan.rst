@@ -1481,7 +1481,7 @@ globally (run 10_cfc64, records in runs/10_cfc64.rst):
    * - Global route, wire and overflow
      - 359,263 um, none
      - 395,107 um, none
-     - see runs/10_cfc64.rst
+     - 560,227 um, 4,158 overflowing after 50 extra iterations
 
 The write bus (512 data and 64 parity bits) comes from key fetch at the
 pinch, and the compare's read goes from the channel toward the tree. At
@@ -1489,7 +1489,7 @@ pinch, and the compare's read goes from the channel toward the tree. At
 between the read bus and the tree, and the read bus, the repair buffers and
 the routed wire all grow. At 43.2 um key fetch, whose 512-bit registers need
 the room at the pinch, is squeezed out of it, the write bus grows again and
-the global route needs extra iterations against overflow. At the west end
+the global route still overflows after 50 extra iterations. At the west end
 the write bus runs over the bank's east half on M6 (the macros block only M1
 to M4), and the whole global route has no overflow, with 7.3% of M5 and
 16.5% of M6 in use. Its M6 map is hottest just under the notch's floor,
