@@ -85,8 +85,10 @@ floorplan script and the make rules changed. On the build folder of release
 the floorplan stage again (its database equal to the released one by md5,
 so no later stage but those whose scripts changed ran) and the repair and
 threshold stages: 5_3_eco.odb (2,444 s) and 5_4_vt.odb came out equal by md5
-to the released ones (994a6cd7...), so the final database, DEF and netlist
-are the released ones (643cbdca..., 1702d821..., aa7f9e8e...). ``make
+to the released ones (994a6cd7...). The final stage's inputs were therefore
+unchanged, its content stamp did not change and it did not run: the final
+database, DEF and netlist are the released ones (643cbdca..., 1702d821...,
+aa7f9e8e...), which the final stage makes from an equal input. ``make
 stepping-b THREADS=8`` ran stepping B's threshold stage again (75 s): its
 database and the final database, DEF and netlist of stepping B are equal by
 md5 to attempt p's; only the written SDC, whose rule has no content stamp,
