@@ -147,7 +147,7 @@ DESIGN_64 := $(BUILD_64)/design
 RTL_64    := $(filter-out rtl/cfc.sv,$(sort $(wildcard rtl/*.sv))) $(DESIGN_64)/cfc.sv
 LEVEL_64   = LEVEL=$(DESIGN)64 BUILD=$(BUILD_64) KEY_BYTES=64 RTL="$(RTL_64)" THREADS=$(THREADS_64) \
   FUNC_SDC=constraints/func_b.sdc SHIFT_SDC=constraints/shift_b.sdc KEY_BANK_OFFSET=$(KEY_BANK_OFFSET_64) \
-  OWN_CHECKS="$(OWN_CHECKS_64)" REPORT_SET="$(REPORT_SET_64)"
+  OWN_CHECKS="$(OWN_CHECKS_64)" REPORT_SET="$(REPORT_SET_64)" BUILD_B=$(BUILD_64)/no_eco_level
 
 # the bank's place on the north edge, chosen in doc/plan.rst
 KEY_BANK_OFFSET_64 ?= 0
@@ -210,20 +210,23 @@ $(BUILD)/logs/signoff.status: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)
 signoff-a: $(BUILD)/logs/signoff.status
 	@grep -qx pass $<
 
-# cfc64's verdict, made at its own level
+# cfc64's verdict, made at its own level; make signoff-64 signs off cfc64
+# alone, since stepping B is an ECO of cfc's base only
 ifeq ($(LEVEL),$(DESIGN))
 $(BUILD_64)/logs/signoff.status: $(DESIGN_64)/design.json FORCE
 	@$(MAKE) --no-print-directory $(LEVEL_64) $@
-endif
 
 STATUSES := $(BUILD)/logs/signoff.status $(BUILD_B)/logs/signoff.status $(BUILD_64)/logs/signoff.status
+else
+STATUSES := $(BUILD)/logs/signoff.status
+endif
 
 signoff: $(STATUSES)
 	@status=0; for file in $(STATUSES); do grep -qx pass $$file || status=1; done; \
 	if [ $$status = 0 ]; then \
-	  echo "make signoff: $(DESIGN), $(DESIGN)_b and $(DESIGN)64 signed off"; \
+	  echo "make signoff: signed off ($(STATUSES))"; \
 	else \
-	  echo "make signoff: not signed off ($(DESIGN) $$(cat $(BUILD)/logs/signoff.status), $(DESIGN)_b $$(cat $(BUILD_B)/logs/signoff.status), $(DESIGN)64 $$(cat $(BUILD_64)/logs/signoff.status))"; \
+	  echo "make signoff: not signed off ($$(for file in $(STATUSES); do echo -n "$$file $$(cat $$file) "; done))"; \
 	  exit 1; \
 	fi
 

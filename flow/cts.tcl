@@ -347,13 +347,56 @@ foreach iterm $macro_clock_pins {
 balance_gates $gates $register_pins $delay_cell $half_step 2
 remove_idle_buffers $block
 
+# long gate taps
+# A clock gate that the balancing moved up the tree, or a delay buffer, can
+# hang at the far end of a long tap net. On cfc64's first run (run
+# 10_cfc64) two key fetch gates and a delay buffer stood 117 to 119 um from
+# the level-1 buffer that drove them and read 113 to 122 ps at SS once
+# routed, over the 100 ps limit; the longest such tap under the limit was
+# 87.6 um, and cfc's longest is 63.5 um. An input of a gate or delay buffer
+# further than 100 um from its driver gets a BUFx12 repeater halfway.
+set tap_reach 100.0
+set far_taps {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm CLK]
+  } elseif {[string match clock_delay* [$inst getName]]} {
+    set pin [$inst findITerm A]
+  } else {
+    continue
+  }
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  lassign [$inst getLocation] tap_x tap_y
+  if {abs($x - $tap_x) + abs($y - $tap_y) > [ord::microns_to_dbu $tap_reach]} {
+    lappend far_taps [list $inst [[$pin getMTerm] getName] $x $y $tap_x $tap_y]
+  }
+}
+set tap_repeaters {}
+foreach tap $far_taps {
+  lassign $tap inst pin x y tap_x tap_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_$primary_suffix -load_pins [get_pins "[$inst getName]/$pin"] \
+    -location [list [ord::dbu_to_microns [expr {($x + $tap_x) / 2}]] [ord::dbu_to_microns [expr {($y + $tap_y) / 2}]]] \
+    -buffer_name tap_repeater -net_name tap_repeater_net
+  set repeater [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+  lappend tap_repeaters $repeater
+  utl::info FLW 15 [format "%s/%s: repeater %s, %.1f um from its driver" [$inst getName] $pin [$repeater getName] \
+    [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]]
+}
+if {[llength $tap_repeaters]} {
+  estimate_parasitics -placement
+}
+
 # clock slews
 # The clock slew limit is 60 ps at TT, about 90 ps at SS by the buffer
 # tables (a BUFx4 into 20 fF gives 65 ps at SS and 44 ps at TT). In run
 # 4_route nine register clock pins under one level-4 tree node reached 78 ps
 # at TT. The driver of any clock pin over 80 ps at SS takes the next size up,
 # until no pin is over or the driver is at its largest size. The inputs of
-# the macro buffers and their repeaters count as clock pins here.
+# the macro buffers and of the repeaters count as clock pins here.
 set clock_slew_limit 80.0
 set next_size {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
   BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
@@ -361,7 +404,7 @@ set slew_pins [all_registers -clock_pins]
 foreach iterm $macro_clock_pins {
   lappend slew_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-foreach inst [concat $macro_buffers $macro_repeaters] {
+foreach inst [concat $macro_buffers $macro_repeaters $tap_repeaters] {
   lappend slew_pins [get_pins "[$inst getName]/A"]
 }
 for {set pass 0} {$pass < 6} {incr pass} {

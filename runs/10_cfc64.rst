@@ -93,3 +93,86 @@ stepping-b THREADS=8`` ran stepping B's threshold stage again (75 s): its
 database and the final database, DEF and netlist of stepping B are equal by
 md5 to attempt p's; only the written SDC, whose rule has no content stamp,
 was written again.
+
+The clock stage's rule for long gate taps (attempt 2, below) changed
+flow/cts.tcl. ``make final THREADS=8`` ran cfc's clock stage again (2,000 s):
+the rule placed no repeater on cfc (its longest gate tap is 63.5 um), the
+stage's tree database (4_cts_tree.odb) is equal by md5 to the released one,
+and the global-route stage's content stamp, which holds the md5 of
+4_cts.odb, was left unchanged, so no later stage ran. (A second make started
+by hand on the same folder was stopped during its own clock stage, and its
+removal of the unfinished 4_cts.odb was undone with the released file, whose
+md5 gives that same stamp.)
+
+Attempt 1: first full sign-off
+------------------------------
+
+The flow as committed in the derivative's first commit, bank at the west
+end, built to GDS at 7 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - time
+     - setup WNS at SS
+     - hold at FF (10 ps)
+     - notes
+   * - placement
+     - 306 s + 310 s
+     - +4.3 ps (ideal clocks)
+     -
+     - 38,438 cells, 8,611 repair buffers, utilization 57.8%
+   * - clock stage
+     - about 25 min
+     - +13.8 ps
+     - +6.9 ps
+     - clk_nest skew 42.3 ps at FF; fakerams 11.7 ps ahead at FF
+   * - global route
+     - 332 s
+     - -1.1 ps
+     - +9.1 ps
+     - no overflow; 62.4% utilization; one data pin over 100 ps on the estimate
+   * - detailed route
+     - 2,287 s
+     - -6.3 ps (extracted)
+     - +1.1 ps
+     - 0 violations; 14 pins over 100 ps (3 of them clock-gate and delay-buffer inputs)
+   * - repair on the routed database
+     - about 40 min
+     - +14.5 ps
+     - +7.7 ps
+     - targets from the loaded SDC: 80 ps slew target (72 drivers sized), hold to 10 ps over the uncertainty; 298 nets changed their pins
+   * - threshold swaps
+     - 87 s
+     - +14.5 ps
+     - +7.7 ps
+     - one driver over 95 ps a flavour faster
+   * - final
+     - 119 s
+     - +14.5 ps
+     - +7.7 ps
+     - 3 clock pins over 100 ps in the final report (worst 121.6 ps)
+
+``signoff run signoff/cfc64.toml`` (inside ``make signoff-64``) gave SIGNOFF
+FAIL: 27 checks passed, electrical failed and record had no row yet.
+Electrical: 4 pins over 100 ps at SS, worst u_key_fetch.u_carry_gate.u_icg/CLK
+121.6 ps and u_key_fetch.u_kw_gate.u_icg/CLK 121.4 ps (3 pins at TT and FF,
+worst 116.4 and 115.4 ps). Both gates and a delay buffer (clock_delay16033,
+113.5 ps at SS in the final report) hang 117 to 119 um from the level-1
+buffer clkbuf_1_0__f_clk_nest, to which the clock stage's gate balancing had
+moved them up; the routed-database repair sized that buffer to BUFx16f, its
+largest, and the pins stayed over. Everything else passed: setup +14.5 ps,
+hold +7.7 ps at FF, LVS, DRC, IR drop, gate-level simulation, bench,
+coverage, mutants, crossings, equivalence. Sign-off's figures: die area
+21,667 um2 (the L's bounding box, the figure its die_area_um2 goal reads),
+core 20,379 um2, cell area 6,349.8 um2, power 45.96 mW, 31,408 cells after
+synthesis. The own checks passed: 12 of 12 scan chains shift, four-state
+check, floorplan check (56.1% at global placement), utilization 62.5% of the
+L core, SLVT 3.9% (1,863 of 47,789), clk_nest skew 61.8 ps and insertion
+315.1 ps at SS.
+
+The fix is at the cause, in the clock stage: an input of a clock gate or a
+delay buffer further than 100 um from its driver gets a BUFx12 repeater
+halfway (flow/cts.tcl, long gate taps). The longest such tap under the limit
+was 87.6 um, and cfc's longest is 63.5 um.
