@@ -170,9 +170,13 @@ early: $(BUILD)/3_2_gplace.odb
 	$(SIGNOFF) --early $< --out build/signoff/early$(LEVEL:$(DESIGN)%=%)
 
 # cfc64 runs its flow through global placement, the early sign-off and the
-# floorplan check beside cfc's; bench-64 holds the lock check of both levels.
+# floorplan check beside cfc's, in one make of its own so that no two makes
+# share its build folder; bench-64 holds the lock check of both levels.
+.PHONY: ci-layout
+ci-layout: ci-flow early check-floorplan check-floorplan-case floorplan-case
+
 ci: bench bench-64 model-test xcheck xcheck-case formal formal-case ci-flow early check-floorplan check-floorplan-case \
-  ci-flow-64 early-64 check-floorplan-64 check-floorplan-case-64 floorplan-case-64
+  ci-layout-64
 
 # the whole sign-off of both steppings and of cfc64 from scratch, then the
 # own checks

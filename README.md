@@ -44,6 +44,12 @@ and `make release` gave SIGNOFF PASS at both levels (runs/release_1.1.rst).
 Its build folder held run 9's base and attempt p's stepping B, and the
 stages' content stamps found nothing to rebuild.
 
+A derivative for keys of up to 64 bytes, cfc64, is in layout as a level of
+its own (doc/plan.rst, Derivative cfc64): the same RTL at `KEY_BYTES` = 64
+with 8 macros, top cell `cfc`, on its own smaller L (185.76 x 116.64 um box)
+and with stepping B's limits from its first run (signoff/cfc64.toml).
+CFC64_STATE
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
 notes for chip integration are doc/integration.rst.
@@ -194,8 +200,8 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, the outline and throughput goals through `signoff`, model self-test, four-state check, proof of the fifo_empty mutant, flow through detailed placement, early sign-off, floorplan check, each with its failing case where it has one |
-| `make -j2 signoff THREADS=8` | rebuilds cfc to GDS and stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml and signoff/cfc_b.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports); it fails unless both verdicts are SIGNOFF PASS and every own check passes (about four hours from an empty build folder in run 9) |
+| `make ci` | the test command: bench, coverage, mutants, the outline and throughput goals through `signoff`, model self-test, four-state check, proof of the fifo_empty mutant, flow through detailed placement, early sign-off, floorplan check, each with its failing case where it has one; for cfc64 the lock check and the bench at 64 bytes, the flow through global placement, early sign-off, the floorplan check and the floorplan's own failing case |
+| `make -j3 signoff THREADS=8` | rebuilds cfc to GDS (8 threads) and cfc64 to GDS (7 threads) side by side, then stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml, signoff/cfc_b.toml and signoff/cfc64.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports; cfc64: scan flush, four-state check, floorplan check, reports); whole-design detailed routes, ECO route passes and sign-off runs take turns on one memory lock; it fails unless every verdict is SIGNOFF PASS and every own check passes. Its time from an empty build folder has not been measured with cfc64 (cfc and stepping B: about four hours in run 9, with `make -j2`) |
 | `make release` | after `make signoff`: `signoff run --release` on both levels side by side |
 | `make place` | synthesis, floorplan, scan, placement into build/cfc/ |
 | `make final` | clock trees, routing, the routed-database repair and threshold swaps, fill, final database, DEF, netlist and GDS |
@@ -206,8 +212,8 @@ project's sign-off.
 | `make pin-table` | writes the pins by edge and layer of doc/integration.rst from the abstract and the DEF |
 | `make stepping-b` | stepping B as an ECO on the routed base in build/cfc/: database, DEF, netlist, parasitics, SDC and GDS in build/cfc_b/ (`signoff run signoff/cfc_b.toml` judges it) |
 | `make eco-check` | own check of stepping B against its base: flops, clock gates and macros unchanged, hold buffers under 8% of the cell area (`make eco-check-case` must see it fail on bad inputs) |
-| `make synth-64` | synthesis at KEY_BYTES = 64 into build/cfc64/, outside the signed-off build |
-| `make bench-64` | every testbench run at KEY_BYTES = 64 through `signoff`'s design and bench checks, on a copy of the top with that default (build/cfc64/bench/), outside the signed-off build |
+| `make TARGET-64` | any target above for the derivative cfc64 in build/cfc64/ at 7 threads, with stepping B's constraints: `synth-64`, `place-64`, `final-64`, `check-floorplan-64`, `reports-64`, `scan-flush-64`, `signoff-64` (its whole sign-off and own checks) |
+| `make bench-64` | the lock check and every testbench run at KEY_BYTES = 64 through `signoff run signoff/cfc64.toml`, on the generated design file (build/cfc64/design/) |
 | `make formal` | unbounded proof that the surviving read-ahead mutant of fifo_empty changes no output (`make formal-case` must see it fail on an observable mutant) |
 | `make model` | both Murphi models (outside CI) |
 | `signoff run signoff/cfc.toml` | the whole sign-off (needs the routed design); misses stand in signoff/pending |
