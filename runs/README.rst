@@ -358,3 +358,27 @@ without taps. The record of each run is in the file of its name.
      - see runs/9_stepping_b.rst
      - 45,585 placed (148 added, 5 moved; 485 nets routed, 476 rerouted by sign-off's count)
      - see runs/9_stepping_b.rst
+   * - 10_cfc64 (bank places)
+     - 55f5275
+     - cfc64 (KEY_BYTES = 64, stepping B's limits), detailed placement with the bank at 0, 21.6 and 43.2 um from the west end, global route of each (runs/10_cfc64.rst)
+     - +4.3 / +5.3 / +4.0 (estimate, ideal clocks)
+     - 0
+     - not timed (ideal clocks)
+     - 0 / 0 / 4,158
+     - not routed
+     - 9,996 / 10,069 / 10,170 (with macros)
+     - 57.8% (west end)
+     - 38,438 / 39,181 / 39,961
+     - 3.9% / 4.3% / 4.5%
+   * - 10_cfc64 (attempt 1)
+     - 55f5275
+     - cfc64 to GDS, bank at the west end (sign-off: all but electrical passed, 4 clock pins over 100 ps, worst 121.6 ps)
+     - +14.5
+     - 0
+     - met, +7.7 ps at FF with 10 ps
+     - 0
+     - 0, sign-off
+     - 6,349.8 of standard cells (sign-off)
+     - 62.5%
+     - 47,789
+     - 3.9%
