@@ -1401,7 +1401,9 @@ Outline
 
 The floorplan sizes the outline by cfc's rule from the derivative's netlist.
 The first placement (run 10_cfc64) gave the outline below beside the
-estimate; its die area, 18,587.8 um2, is the figure for the die-area goal.
+estimate. Sign-off's die_area_um2, the figure of cfc's die-area goal, reads
+the L's bounding box: 21,667 um2 on cfc64 (29,687 um2 on cfc), the figure
+for cfc64's die-area goal.
 
 .. list-table::
    :header-rows: 1
@@ -1428,9 +1430,9 @@ estimate; its die area, 18,587.8 um2, is the figure for the die-area goal.
    * - Notch, width by height
      - about 65 um by 48 um
      - 64.80 um by 47.52 um, from (120.96, 69.12)
-   * - Die area (the L)
-     -
-     - 18,587.8 um2 (cfc: 25,604.8 um2)
+   * - Die area: the L, and its bounding box
+     - box about 21,700 um2
+     - 18,587.8 um2 and 21,667 um2 (cfc: 25,604.8 and 29,687 um2)
    * - West arm and lower band inside the core
      - about 116 um wide, 65 um tall
      - 116.64 um wide, 64.80 um tall
