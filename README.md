@@ -48,7 +48,15 @@ A derivative for keys of up to 64 bytes, cfc64, is in layout as a level of
 its own (doc/plan.rst, Derivative cfc64): the same RTL at `KEY_BYTES` = 64
 with 8 macros, top cell `cfc`, on its own smaller L (185.76 x 116.64 um box)
 and with stepping B's limits from its first run (signoff/cfc64.toml).
-CFC64_STATE
+Its first full sign-off (run 10_cfc64 attempt 1, flow of commit 55f5275)
+passed every check but electrical: four clock pins over 100 ps at SS (worst
+121.6 ps), on clock-gate and delay-buffer inputs 117 to 119 um from their
+driver. The clock stage now gives such a tap a repeater (commit 4b2114c),
+and cfc's clock stage rebuilt with that rule is unchanged. signoff/pending
+lists cfc64's electrical miss and its missing sign-off record. The
+repair and threshold stages now read their targets from the loaded SDC;
+rebuilt with them, cfc's and stepping B's final databases, DEFs and
+netlists are the released ones by md5 (runs/10_cfc64.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -94,6 +102,24 @@ and FF with extracted parasitics, 5% derates and 10% on the macros.
 | coverage | 90% of lines and branches | 98.8% of lines, 98.5% of branches | same RTL |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same RTL |
 
+cfc64's figures come from run 10_cfc64 (runs/10_cfc64.rst), read by the
+whole `signoff run signoff/cfc64.toml` and the own checks; its limits are
+stepping B's from the first run.
+
+| target | limit | cfc64 (run 10_cfc64, attempt 1, flow of 55f5275) |
+|---|---|---|
+| nest clock, setup at SS | 1111 ps, no violation | met, +14.5 ps (TNS 0) |
+| hold at SS, TT and FF | no violation, 10 ps uncertainty | met, worst +7.7 ps at FF |
+| max transition | 100 ps | not met: 4 clock pins over at SS, worst 121.6 ps (fixed in the clock stage since, attempt 2) |
+| scan chains (own check) | every chain shifts | 12 of 12 chains, 5,788 scan flops |
+| SLVT share (own script) | at most 25% of cells | 3.9% (1,863 of 47,789) |
+| clock skew and insertion (own script) | reported | clk_nest 61.8 ps skew, 315.1 ps insertion at SS |
+| utilization (own script) | reported | 51.2% at floorplan, 57.8% after placement, 62.5% final, of the L core |
+| cells | ceiling 90,000 | 47,789 placed standard cells and 8 macros (31,408 after synthesis) |
+| outline | L, 1.6:1 box, notch 35% x 40% | 185.76 x 116.64 um box (21,667 um2, sign-off's die_area_um2), notch 64.80 x 47.52 um |
+| routing, DRC, LVS | no overflow, no marker | no overflow, no marker, LVS pass |
+| static IR drop, power | 3% per rail; reported | passed; 45.96 mW |
+| bench, coverage, mutants, gate-level simulation | as cfc | pass (merge interval 5, tie cost 1.5, 9.24 cycles per record) |
 
 ## Closed and open
 
@@ -120,7 +146,7 @@ After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
 failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
-formal/. signoff/pending is empty.
+formal/. signoff/pending holds only cfc64's rows.
 
 Release 1.1 is commit 63f19f8 (above and runs/release_1.1.rst). Release
 1.0 is commit 7d5a442: on a clean checkout of it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
@@ -183,12 +209,20 @@ Other open items:
   nothing is waived for it.
 - the limits add each fakeram's macro power to its Liberty power, about
   twice the macro power of the specification; IR drop passes with it.
-- the KEY_BYTES = 64 build (8 macros) synthesizes to 31,408 cells, against
+- cfc64 (KEY_BYTES = 64, 8 macros) synthesizes to 31,408 cells, against
   33,144 at 128 from the same RTL. It passes every testbench run (`make
   bench-64`), with 98.8% of lines and 98.5% of branches covered and 29 of 30
   and 20 of 20 mutants caught. The survivor is the fifo_empty read-ahead
-  mutant, which `make formal` proves harmless at 128. The build has had no
-  gate-level simulation or layout.
+  mutant, which `make formal` proves harmless at 128 only.
+- cfc64's die-area goal is not among the locked limits yet; sign-off reads
+  21,667 um2 (the L's bounding box) on its first placement.
+- `make -j3 signoff THREADS=8` with cfc64 has not run from an empty build
+  folder, so its time and peak memory (design review, D2) are not measured;
+  cfc64's hand-off views, its integration notes and release 1.2 follow.
+- the floorplan script's check of the macro column (FLW-0030) has not been
+  seen to fail on a bad input; the floorplan check's lower-band rule, which
+  holds the same column on the placed database, has (`make
+  check-floorplan-case-64`).
 
 ## Use
 
