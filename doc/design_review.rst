@@ -327,7 +327,7 @@ cfc's documents and floorplan script, working concrete cases through it.
      - cfc64's first full sign-off (electrical, and hold at FF); cfc's
        final database, DEF and netlist rebuilt with the changed scripts,
        compared by md5 with the released build (runs/10_cfc64.rst).
-     - see runs/10_cfc64.rst
+     - md5 yes; cfc64's sign-off ran, not passed (runs/10_cfc64.rst)
    * - D2
      - ``make signoff`` time: run one after another, cfc (136 min to GDS),
        stepping B (56 min), the sign-offs (54 min) and cfc64's base and

@@ -176,3 +176,72 @@ The fix is at the cause, in the clock stage: an input of a clock gate or a
 delay buffer further than 100 um from its driver gets a BUFx12 repeater
 halfway (flow/cts.tcl, long gate taps). The longest such tap under the limit
 was 87.6 um, and cfc's longest is 63.5 um.
+
+Attempt 2: clock taps repeated
+------------------------------
+
+The flow of commit 4b2114c (long gate taps in the clock stage), built again
+from the clock stage at 7 threads (``make final-64``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - time
+     - setup WNS at SS
+     - hold at FF (10 ps)
+     - notes
+   * - clock stage
+     - 2,310 s
+     - +13.8 ps
+     - +6.5 ps
+     - four repeaters on gate and delay-buffer taps of 115.7 to 131.7 um; clk_nest skew 64.2 ps at SS, 46.6 ps at FF
+   * - global route
+     - 457 s
+     - +1.6 ps
+     -
+     - no pin over 100 ps on the estimate
+   * - detailed route
+     - 2,973 s
+     - +12.1 ps (extracted)
+     - +3.7 ps
+     - 0 violations; no clock pin over 80 ps at SS; 13 data pins over 100 ps, worst 154.0 ps
+   * - repair on the routed database
+     - 2,973 s
+     - +12.7 ps
+     -
+     - 43 then 6 drivers of pins over 80 ps, 43 sized; 398 nets changed their pins
+   * - threshold swaps
+     - 86 s
+     -
+     -
+     - no driver over 95 ps could take a faster flavour
+   * - final
+     - 132 s
+     - +12.7 ps
+     -
+     - worst slew 117.3 ps (u_key_fetch.in_data[107]_reg/SI)
+
+``signoff run signoff/cfc64.toml --record`` gave SIGNOFF FAIL: 27 checks
+passed, electrical was open (its pending row) and record failed, since the
+figures it wrote are not compared in the same run; those rows were not kept,
+as the layout is not signed off. Electrical: every clock pin is under 100 ps
+now; 8 data pins are over at SS (none at TT or FF), worst
+u_key_fetch.in_data[107]_reg/SI 117.3 ps and _41166_/B 117.0 ps, on four
+nets driven by key fetch's input flops (in_data[93], in_data[98] and the
+scan predecessors of in_data[107] and in_par[14]; the two scan nets'
+drivers were not read). The routed-database repair left them: its last
+sizing pass sized none of the 3 drivers it found over 80 ps, and its
+buffering skipped 312 nets within 30 ps of failing setup; which of the two
+held each of these nets was not read. The threshold stage keeps every
+flop's master. Sign-off's figures: setup
++12.7 ps, hold +2.0 ps at FF with 10 ps of uncertainty (thin: attempt 1 had
++7.7 ps), cell area 6,324.8 um2, wire 346,000 um, power 45.84 mW, die area
+21,667 um2. The own checks passed: 12 of 12 chains shift, four-state check,
+floorplan check, utilization 62.3% of the L core, SLVT 3.9% (1,864 of
+47,447), clk_nest skew 73.6 ps and insertion 319.9 ps at SS.
+
+The next fix is at the cause, in the routed-database repair: a net driven
+by a flop with a pin over its target gets a buffer beside the flop, as
+stepping B's repair does from 80 ps, whatever its setup slack, and the
+hold margin of that stage is to be read again against the 2.0 ps left.

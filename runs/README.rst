@@ -382,3 +382,15 @@ without taps. The record of each run is in the file of its name.
      - 62.5%
      - 47,789
      - 3.9%
+   * - 10_cfc64 (attempt 2)
+     - 4b2114c
+     - cfc64 to GDS with repeaters on long gate taps (sign-off: FAIL, electrical open with 8 data pins over 100 ps, worst 117.3 ps; record not kept)
+     - +12.7
+     - 0
+     - met, +2.0 ps at FF with 10 ps
+     - 0
+     - 0, sign-off
+     - 6,324.8 of standard cells (sign-off)
+     - 62.3%
+     - 47,447
+     - 3.9%

@@ -52,8 +52,13 @@ Its first full sign-off (run 10_cfc64 attempt 1, flow of commit 55f5275)
 passed every check but electrical: four clock pins over 100 ps at SS (worst
 121.6 ps), on clock-gate and delay-buffer inputs 117 to 119 um from their
 driver. The clock stage now gives such a tap a repeater (commit 4b2114c),
-and cfc's clock stage rebuilt with that rule is unchanged. signoff/pending
-lists cfc64's electrical miss and its missing sign-off record. The
+and cfc's clock stage rebuilt with that rule is unchanged. Attempt 2 (flow
+of 4b2114c) then gave SIGNOFF FAIL with electrical open: every clock pin
+under 100 ps, 8 data pins over at SS (worst 117.3 ps) on four nets driven
+by key fetch's input flops, which the routed-database repair left; record
+failed as no row is kept for a layout not signed off. Everything else
+passed, hold at FF by only +2.0 ps. signoff/pending lists cfc64's electrical
+miss and its missing record; cfc64 is not signed off. The
 repair and threshold stages now read their targets from the loaded SDC;
 rebuilt with them, cfc's and stepping B's final databases, DEFs and
 netlists are the released ones by md5 (runs/10_cfc64.rst).
@@ -104,22 +109,22 @@ and FF with extracted parasitics, 5% derates and 10% on the macros.
 
 cfc64's figures come from run 10_cfc64 (runs/10_cfc64.rst), read by the
 whole `signoff run signoff/cfc64.toml` and the own checks; its limits are
-stepping B's from the first run.
+stepping B's from the first run. Neither attempt is signed off.
 
-| target | limit | cfc64 (run 10_cfc64, attempt 1, flow of 55f5275) |
-|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | met, +14.5 ps (TNS 0) |
-| hold at SS, TT and FF | no violation, 10 ps uncertainty | met, worst +7.7 ps at FF |
-| max transition | 100 ps | not met: 4 clock pins over at SS, worst 121.6 ps (fixed in the clock stage since, attempt 2) |
-| scan chains (own check) | every chain shifts | 12 of 12 chains, 5,788 scan flops |
-| SLVT share (own script) | at most 25% of cells | 3.9% (1,863 of 47,789) |
-| clock skew and insertion (own script) | reported | clk_nest 61.8 ps skew, 315.1 ps insertion at SS |
-| utilization (own script) | reported | 51.2% at floorplan, 57.8% after placement, 62.5% final, of the L core |
-| cells | ceiling 90,000 | 47,789 placed standard cells and 8 macros (31,408 after synthesis) |
-| outline | L, 1.6:1 box, notch 35% x 40% | 185.76 x 116.64 um box (21,667 um2, sign-off's die_area_um2), notch 64.80 x 47.52 um |
-| routing, DRC, LVS | no overflow, no marker | no overflow, no marker, LVS pass |
-| static IR drop, power | 3% per rail; reported | passed; 45.96 mW |
-| bench, coverage, mutants, gate-level simulation | as cfc | pass (merge interval 5, tie cost 1.5, 9.24 cycles per record) |
+| target | limit | cfc64 attempt 1 (flow of 55f5275) | cfc64 attempt 2 (flow of 4b2114c) |
+|---|---|---|---|
+| nest clock, setup at SS | 1111 ps, no violation | met, +14.5 ps (TNS 0) | met, +12.7 ps (TNS 0) |
+| hold at SS, TT and FF | no violation, 10 ps uncertainty | met, worst +7.7 ps at FF | met, worst +2.0 ps at FF |
+| max transition | 100 ps | not met: 4 clock pins over at SS, worst 121.6 ps | not met: 8 data pins over at SS, worst 117.3 ps; clock pins under |
+| scan chains (own check) | every chain shifts | 12 of 12 chains, 5,788 scan flops | 12 of 12 chains |
+| SLVT share (own script) | at most 25% of cells | 3.9% (1,863 of 47,789) | 3.9% (1,864 of 47,447) |
+| clock skew and insertion (own script) | reported | clk_nest 61.8 ps skew, 315.1 ps insertion at SS | clk_nest 73.6 ps skew, 319.9 ps insertion at SS |
+| utilization (own script) | reported | 51.2% at floorplan, 57.8% after placement, 62.5% final, of the L core | 62.3% final |
+| cells | ceiling 90,000 | 47,789 placed standard cells and 8 macros (31,408 after synthesis) | 47,447 placed standard cells and 8 macros |
+| outline | L, 1.6:1 box, notch 35% x 40% | 185.76 x 116.64 um box (21,667 um2, sign-off's die_area_um2), notch 64.80 x 47.52 um | same |
+| routing, DRC, LVS | no overflow, no marker | no overflow, no marker, LVS pass | same |
+| static IR drop, power | 3% per rail; reported | passed; 45.96 mW | passed; 45.84 mW |
+| bench, coverage, mutants, gate-level simulation | as cfc | pass (merge interval 5, tie cost 1.5, 9.24 cycles per record) | pass |
 
 ## Closed and open
 
