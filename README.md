@@ -150,6 +150,13 @@ goal on rerouted nets.
 After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
 failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
 event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
+For cfc64: its level (signoff/cfc64.toml on its locked limits, the
+generated 64-byte design file, `TARGET-64`), its floorplan branch with the
+bank place chosen from three placements, the floorplan check and CI on it,
+the repair and threshold stages' targets from the loaded SDC and the clock
+stage's repeaters on long gate taps (cfc and stepping B rebuilt unchanged),
+and two builds to GDS with their whole sign-off (runs/10_cfc64.rst); cfc64
+is not signed off (above).
 Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
 formal/. signoff/pending holds only cfc64's rows.
 
