@@ -28,6 +28,7 @@ module cfc_ahb_slave (
     SETTLE,
     IDLE,
     WAIT,
+    HOLD,
     REQUEST,
     ERROR_FIRST,
     ERROR_SECOND
@@ -134,6 +135,19 @@ module cfc_ahb_slave (
     ahb_hrdata <= answer_rdata;
   end
 
+  // A write's data is held for three edges before the request rises. A fabric reset that fell
+  // before the data edge, when the master stopped driving the data, reaches this logic by then
+  // through the reset synchronizer, also when its first flop resolves late.
+  logic [1:0] hold_edges;
+
+  always_ff @(posedge clk) begin
+    if (state == HOLD) begin
+      hold_edges <= hold_edges + 2'd1;
+    end else begin
+      hold_edges <= 2'd0;
+    end
+  end
+
   // transfer control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,7 +185,19 @@ module cfc_ahb_slave (
           if (!alive_sync) begin
             state     <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
+          end else if (!acknowledge_sync && phase_write) begin
+            state <= HOLD;
           end else if (!acknowledge_sync) begin
+            state   <= REQUEST;
+            request <= 1'b1;
+          end
+        end
+
+        HOLD: begin
+          if (!alive_sync) begin
+            state     <= ERROR_FIRST;
+            ahb_hresp <= 1'b1;
+          end else if (hold_edges == 2'd2) begin
             state   <= REQUEST;
             request <= 1'b1;
           end

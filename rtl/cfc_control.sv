@@ -99,7 +99,6 @@ module cfc_control (
   logic        enter_drain;
   logic        enter_drain_done;
   logic [1:0]  enter_drain_status;
-  logic        mchk_pending;
   logic        any_fatal;
   logic        set_loaded;
   logic        merge_go;
@@ -165,22 +164,28 @@ module cfc_control (
           end
         end
       end
+      // A machine check completes a LOAD at once, since its stream is dropped, and the drain
+      // raises flush in the cycle of the pulse so that no queued fetch is issued after it.
       LoadTable: begin
-        if (ld_ready) begin
+        if (any_fatal) begin
+          done_next   = 1'b1;
+          enter_drain = 1'b1;
+        end else if (ld_ready) begin
           if (command_count != 18'd0) begin
             state_next = LoadFetch;
           end else begin
-            done_next   = 1'b1;
-            enter_drain = mchk_pending | any_fatal;
-            state_next  = Idle;
+            done_next  = 1'b1;
+            state_next = Idle;
           end
         end
       end
       LoadFetch: begin
-        if (fr_load_ready) begin
+        if (any_fatal) begin
           done_next   = 1'b1;
-          enter_drain = mchk_pending | any_fatal;
-          state_next  = Idle;
+          enter_drain = 1'b1;
+        end else if (fr_load_ready) begin
+          done_next  = 1'b1;
+          state_next = Idle;
         end
       end
       Merge, MergeEnd: begin
@@ -243,14 +248,13 @@ module cfc_control (
       drain_mchk    <= 1'b0;
       drain_merge   <= 1'b0;
       drain_cycles  <= 2'd0;
-      mchk_pending  <= 1'b0;
     end else begin
       state         <= state_next;
       command_valid <= command_valid_next;
       iss_ready     <= ~command_valid_next & (state_next == Idle || state_next == Merge || state_next == MergeEnd);
       iss_done      <= done_next;
       iss_status    <= status_next;
-      iss_mchk      <= any_fatal & ~mchk_pending & ~((state == Drain) & drain_mchk);
+      iss_mchk      <= any_fatal & ~((state == Drain) & drain_mchk);
       merge_start   <= merge_go;
       flush         <= state_next == Drain;
       busy          <= (state_next != Idle) | (|loaded) | set_loaded;
@@ -267,7 +271,7 @@ module cfc_control (
       if (state != Drain && enter_drain) begin
         drain_done   <= enter_drain_done;
         drain_status <= enter_drain_status;
-        drain_mchk   <= any_fatal | mchk_pending;
+        drain_mchk   <= any_fatal;
         drain_merge  <= state == Merge || state == MergeEnd;
       end else if (state == Drain && any_fatal) begin
         drain_mchk <= 1'b1;
@@ -278,11 +282,6 @@ module cfc_control (
         end
       end else begin
         drain_cycles <= 2'd0;
-      end
-      if (any_fatal && (state == LoadTable || state == LoadFetch)) begin
-        mchk_pending <= 1'b1;
-      end else if (state_next == Drain) begin
-        mchk_pending <= 1'b0;
       end
     end
   end

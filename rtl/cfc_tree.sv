@@ -283,6 +283,7 @@ module cfc_tree (
   logic        table_bad;
   logic [23:0] records_remaining;
   logic        record_push;
+  logic        last_push;
 
   // commit writes and fetch
   logic [5:0]  commit_stream;
@@ -656,7 +657,7 @@ module cfc_tree (
     // the read also goes out when the new winner ends the merge, and is then unused
     issue_early = issue_early & fifo_room;
     if (commit) begin
-      if (winner_next.eor) begin
+      if (winner_next.eor | last_push) begin
         phase_next = Done;
       end else if (issue_early) begin
         phase_next = First;
@@ -1110,9 +1111,11 @@ module cfc_tree (
     end
   end
 
-  // The last flag comes from the record count, because a stream that was never loaded can still
-  // be stepped after the last record.
   assign record_push = commit & started[stepping] & ~flush;
+
+  // The last flag and the end of the merge come from the record count, because the sentinel of a
+  // stream that never started ties with zero keys and would win a step after the last record.
+  assign last_push = started[stepping] & (records_remaining == 24'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1152,7 +1155,7 @@ module cfc_tree (
       tree_done     <= 1'b0;
     end else begin
       commit_settle <= commit;
-      done_delay    <= commit & winner_next.eor & ~flush;
+      done_delay    <= commit & (winner_next.eor | last_push) & ~flush;
       tree_done     <= done_delay & ~flush;
       if (write_word1) begin
         word1_pending <= 1'b0;
