@@ -318,8 +318,12 @@ cycles after the record before it, within the budget of 7 + 2c.
 End
 ~~~
 
-The merge ends when the winner register takes an end-of-run entry. The record
-pushed by that step is the last. Control then waits until the output FIFO, its
+The merge ends at the step that pushes the last record, the one pushed when
+the total is 1. The total decides and not the winner, because a start
+sentinel ties with zero keys and wins after them, so a stream that has not
+started can still hold the winner when the last record leaves. A merge with
+no records ends when the winner register takes an end-of-run entry. Control
+then waits until the output FIFO, its
 read-ahead register and the store-queue port are empty and every outstanding
 L2 request has returned, and gives ``iss_done``. A merge whose streams are all
 empty pushes no record and completes after the start and its N sentinel steps
@@ -579,7 +583,11 @@ table keeps its contents, and every stream counts as not loaded once the
 merge completes. After at least three cycles, when no request is outstanding
 and the FIFO, the read-ahead register and the output register are empty,
 control gives ``iss_done`` with MCHK. An ABORT goes the same way with ABORTED,
-with ``flush`` raised in the cycle after it is decoded.
+with ``flush`` raised in the cycle after it is decoded. A machine check while
+a LOAD is carried out completes the LOAD with OK at once, without waiting for
+the stream table or key fetch to take it, and starts the drain, because its
+stream is dropped with the others and key fetch takes no fetch while ``flush``
+is high.
 
 The error-injection register is read by the unit that owns each target (the
 tree for NODE_WRITE and NODE_READ, key fetch for KEY_WRITE, compare for
@@ -603,7 +611,12 @@ the earliest. After a nest reset the nest side stays quiet for 32
 cycles, then raises a nest-alive signal once the request is low. The fabric
 side synchronizes nest-alive and answers ERROR, without raising the request,
 to every access that it captures while its copy is low. An access already
-requested when the copy falls is answered ERROR too. Illegal addresses and
+requested when the copy falls is answered ERROR too. A write's data is taken
+at the first edge of its data phase at which the crossing is free, and the
+request rises three edges later. A fabric reset that falls before that edge,
+when the master no longer drives the data, reaches the slave's logic through
+the synchronizer by then, also when the synchronizer resolves late, so the
+write is not performed. Illegal addresses and
 sizes are answered by the slave itself and never cross. The held buses are
 qualified by the synchronized handshake, so they are timed with a maximum
 delay of 1 ns, about one nest period, and are not synchronized themselves.
