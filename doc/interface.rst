@@ -348,7 +348,8 @@ A beat with a parity error in any byte spoils the key. The block still takes
 the remaining beats of the request, discards the key and issues the same
 request once more. When that second return also has a bad beat, the block
 raises a machine check with cause 1. When it is good, the error is logged as
-corrected with cause 1.
+corrected with cause 1. None of this applies to a return that is discarded at
+a stop (see Contention).
 
 The L2 must follow one rule at reset. After ``rst_nest_n`` falls, the L2
 delivers no beat of any request that it took before ``rst_nest_n`` rises again.
@@ -381,19 +382,21 @@ them.
        merge runs, or when the stream is already loaded.
    * - 1
      - MERGE
-     - Merges streams 0 to N-1, where N = ``iss_stream`` + 1. A stream that
-       was not loaded counts as empty. Completes with OK when the store
-       queue has taken the last record. When every stream is empty the
-       merge gives no record and its ``iss_done`` rises at the (75 + 5N)th
-       rising edge of ``clk_nest`` after the transfer (80 for one stream,
-       395 for 64). Rejected while a merge runs.
+     - Merges streams 0 to N-1, where N = ``iss_stream`` + 1. Each stream
+       must hold its keys in the merge's order, and an unsorted stream is
+       not allowed. A stream that was not loaded counts as empty. Completes
+       with OK when the store queue has taken the last record. When every
+       stream is empty and no L2 request is presented or outstanding, the
+       merge gives no record and its ``iss_done`` rises at the (74 + 5N)th
+       rising edge of ``clk_nest`` after the transfer (79 for one stream,
+       394 for 64). Rejected while a merge runs.
    * - 2
      - ABORT
      - During a merge, stops the merge, which completes with ABORTED. The
        ABORT itself then gets no ``iss_done``. With no merge running, drops
        every loaded stream and completes with OK. In both cases the
-       completion waits until every outstanding L2 request has returned all
-       its beats.
+       completion waits until every L2 request presented or outstanding has
+       returned all its beats.
    * - 3
      - reserved
      - Completes with REJECTED and changes nothing.
@@ -446,29 +449,33 @@ an ABORT can always reach a running merge.
      - From the transfer until the cycle of its ``iss_done``.
    * - Merge completing
      - From the cycle after an ABORT transfer, from the cycle of the
-       ``iss_mchk`` pulse, or from the second cycle after the store queue
-       takes the last record, until the cycle of the merge's ``iss_done``.
+       ``iss_mchk`` pulse, from the second cycle after the store queue takes
+       the last record or, in a merge with no records, from the (71 + 5N)th
+       rising edge after the MERGE transfer, until the cycle of the merge's
+       ``iss_done``.
    * - Machine check with no merge running
-     - From the cycle of the ``iss_mchk`` pulse until every outstanding L2
-       request has returned and the loaded streams are dropped.
+     - From the cycle of the ``iss_mchk`` pulse until every L2 request
+       presented or outstanding has returned and the loaded streams are
+       dropped.
 
 ``iss_ready`` is 1 again in the cycle of the ``iss_done`` that ends each of
 these cases, unless another operation is waiting to be decoded.
 
-Records of a merge leave on the store queue in merged order. A merge stops at
-a machine check or at an ABORT. The output FIFO is flushed from the cycle of
-the ``iss_mchk`` pulse, or from the second cycle after the ABORT transfer. The
-record presented on the store queue in that cycle, if any, stays presented
-until the store queue takes it, and no other record of the merge leaves after
-it. The merge's ``iss_done`` comes only after that record has been taken. The
-records that left are therefore a prefix of the merged order. An ABORT that
-arrives after the tree has pushed the last record still ends the merge with
-ABORTED, and the last record, with its last flag, is then among the records
-that left if it was presented when the flush began.
+A merge stops at a machine check or at an ABORT. The output FIFO is flushed
+from the cycle of the ``iss_mchk`` pulse, or from the second cycle after the
+ABORT transfer. The record presented on the store queue in that cycle, if any,
+stays presented until the store queue takes it, and no other record of the
+merge leaves after it. The merge's ``iss_done`` comes only after that record
+has been taken. The records that left are therefore the first records of the
+merge in key order (see Store queue). An ABORT that arrives after the tree has
+pushed the last record still ends the merge with ABORTED, and the last record,
+with its last flag, is then among the records that left if it was presented
+when the flush began.
 
 A machine check pulses ``iss_mchk`` once. During a merge, the merge stops, and
 no record of the step that failed, or of any later step, leaves the block.
-Once the outstanding L2 requests have drained, the merge completes with MCHK.
+Once every L2 request presented or outstanding has returned all its beats,
+the merge completes with MCHK.
 With no merge running (an error while the first key of a loaded stream is
 fetched or coded), ``iss_mchk`` pulses, every loaded stream is dropped and no
 ``iss_done`` is given for the error. A LOAD that is being carried out at that
@@ -487,6 +494,10 @@ Operations that meet a running merge have these outcomes.
      - REJECTED, given before the merge's own ``iss_done``.
    * - Reserved code or bad parity
      - REJECTED, given before the merge's own ``iss_done``.
+   * - LOAD, MERGE, reserved code or bad parity taken in one of the two
+       cycles before the ``iss_mchk`` pulse
+     - Decoded after the merge completes with MCHK, as with no merge
+       running.
    * - ABORT
      - The merge completes with ABORTED, and the ABORT gets no ``iss_done``.
    * - ABORT taken within one cycle of a machine check
@@ -501,7 +512,9 @@ Operations that meet a running merge have these outcomes.
 Store queue
 -----------
 
-Each transfer carries one merged record.
+Each transfer carries one merged record. Records leave in key order,
+ascending or, with DESCENDING, descending. Records with equal keys leave lower
+stream first, and those of one stream in their own order.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +526,7 @@ Each transfer carries one merged record.
      - Byte address of the record.
    * - 75:44
      - Codeword value, the four key bytes of unit *u*. Key byte 4\ *u* is in
-       bits 75:68 and key byte 4\ *u*\ +3 in bits 47:44, so the value compares
+       bits 75:68 and key byte 4\ *u*\ +3 in bits 51:44, so the value compares
        as a big-endian number.
    * - 80:76
      - Codeword unit offset *u*, 0 to U-1.
@@ -604,7 +617,8 @@ below names read as 0, and writes to them have no effect.
      - 23:8
      - STRIDE
      - Distance in bytes between consecutive records of a stream, 1 to
-       65,535. The key of a record starts at the record's address.
+       65,535. The key of a record starts at the record's address. Record
+       addresses wrap at 2^44, and the lines of a request at 2^38.
    * -
      - 24
      - DESCENDING
@@ -612,7 +626,8 @@ below names read as 0, and writes to them have no effect.
    * - STATUS
      - 0
      - BUSY
-     - A stream is loaded or a merge runs.
+     - A stream is loaded or a merge runs. It falls one cycle after the
+       completion that drops the loaded streams.
    * -
      - 1
      - MERGING
@@ -900,5 +915,9 @@ registers, except where the table says so.
      - See Core issue.
    * - L2 return during a stop
      - Beats of a stopped merge or a dropped stream
-     - Taken and discarded. No new request for the stream is issued until
-       all of them have returned.
+     - Taken and discarded without a parity check. A return whose last beat
+       is taken up to one edge before the ABORT transfer, or up to two edges
+       before the ``iss_mchk`` pulse, may be discarded the same way. Errors
+       of a discarded return are neither logged nor counted and raise no
+       machine check. No new request for the stream is issued until all of
+       them have returned.

@@ -87,7 +87,8 @@ key.
 #. On equal offsets, the smaller value v wins.
 #. Equal codewords with u = U-1 mean equal keys, and the lower stream wins.
 #. Equal codewords with u < U-1 are a tie. The compare unit reads both keys
-   from unit u+1 on and returns the winner and the loser's new codeword.
+   from unit u+1 on and returns the winner, the lower stream when the keys
+   are equal, and the loser's new codeword.
 
 The winner keeps its codeword. In the first three cases the loser's codeword
 is already relative to the winner and stays as it is. The offset is counted in
@@ -320,10 +321,10 @@ End
 
 The merge ends when the winner register takes an end-of-run entry. The record
 pushed by that step is the last. Control then waits until the output FIFO, its
-read-ahead register and the store-queue port are empty and every outstanding
-L2 request has returned, and gives ``iss_done``. A merge whose streams are all
-empty pushes no record and completes after the start and its N sentinel steps
-(the interface specification gives the cycle count).
+read-ahead register and the store-queue port are empty and every L2 request
+presented or outstanding has returned, and gives ``iss_done``. A merge whose
+streams are all empty pushes no record and completes after the start and its N
+sentinel steps (the interface specification gives the cycle count).
 
 Key store
 ---------
@@ -391,8 +392,10 @@ has not been taken.
 Every byte of every beat is parity checked. A bad beat spoils the key, the
 rest of the request's beats are taken and dropped, and the entry is queued
 once more. A second bad return raises a machine check. While ``flush`` is
-high, queued entries are dropped and the beats of issued ones are taken and
-dropped, without a repeat.
+high, queued entries are dropped, and the beats of issued ones are taken and
+dropped with their parity errors ignored and without a repeat. A key whose
+last beat was taken up to two edges before ``flush`` rises can be dropped the
+same way.
 
 Compare
 -------
@@ -576,10 +579,10 @@ fetch queues are dropped, and key fetch takes and discards the beats of its
 outstanding requests. The output register keeps a record that it presents to
 the store queue until the record is taken, and loads no other. The stream
 table keeps its contents, and every stream counts as not loaded once the
-merge completes. After at least three cycles, when no request is outstanding
-and the FIFO, the read-ahead register and the output register are empty,
-control gives ``iss_done`` with MCHK. An ABORT goes the same way with ABORTED,
-with ``flush`` raised in the cycle after it is decoded.
+merge completes. After at least three cycles, when no L2 request is presented
+or outstanding and the FIFO, the read-ahead register and the output register
+are empty, control gives ``iss_done`` with MCHK. An ABORT goes the same way
+with ABORTED, with ``flush`` raised in the cycle after it is decoded.
 
 The error-injection register is read by the unit that owns each target (the
 tree for NODE_WRITE and NODE_READ, key fetch for KEY_WRITE, compare for
