@@ -385,7 +385,8 @@ them.
      - Merges streams 0 to N-1, where N = ``iss_stream`` + 1. Each stream
        must hold its keys in the merge's order, and an unsorted stream is
        not allowed. A stream that was not loaded counts as empty. Completes
-       with OK when the store queue has taken the last record. When every
+       with OK once the store queue has taken the last record and every L2
+       request presented or outstanding has returned all its beats. When every
        stream is empty and no L2 request is presented or outstanding, the
        merge gives no record and its ``iss_done`` rises at the (74 + 5N)th
        rising edge of ``clk_nest`` after the transfer (79 for one stream,
