@@ -64,11 +64,11 @@
       "+test=streams",
       "+test=presorted",
       "+test=backpressure",
-      "+test=errors_l2",
+      "+test=errors_l2 +mchk_in_load",
       "+test=errors_inject +held_errors +stream_table_read_fault=45a500001000 +stream_table_write_fault=35a500009000",
       "+test=nest_reset",
-      "+test=fab_reset",
-      "+test=abort",
+      "+test=fab_reset +cut_writes",
+      "+test=abort +after_last_record",
       "+test=registers +errinj_overwrite +errlog_first +errinj_same_unit"
     ]
   },

@@ -24,10 +24,11 @@ module cfc_tb;
   localparam int SLOW_FAB_PERIOD_PS = 10000;
 
   // sweeps around the spending of an injection and a machine check, in nest
-  // cycles
+  // cycles. The number of write wait states is not fixed, so the injection
+  // sweeps leave room for a few more of them.
   localparam int ERRINJ_WRITE_AFTER = 5;
   localparam int ERRINJ_SWEEP_FIRST = 6;
-  localparam int ERRINJ_SWEEP_LAST = 18;
+  localparam int ERRINJ_SWEEP_LAST = 30;
   localparam int ERRLOG_SWEEP_FIRST = 2;
   localparam int ERRLOG_SWEEP_LAST = 12;
 
@@ -183,6 +184,20 @@ module cfc_tb;
   longint  stop_cycle = 0;
   bit      merge_stopped = 0;
   longint  unload_cycle = -1;
+  longint  taken_cycle = -1;
+  longint  mchk_cycle_last = -1;
+
+  // the cycle in which the store queue took the last record of a merge, and
+  // an ABORT taken in the cycle after it, which completes after the merge
+  bit      end_watch = 0;
+  longint  end_last_cycle = -1;
+  bit      end_reported = 0;
+  bit      simple_after_merge = 0;
+
+  // no L2 request may be presented after a machine check with no merge
+  bit      quiet_after_mchk = 0;
+  int      quiet_mchk_base = 0;
+  longint  quiet_reported = -1;
 
   // store-queue sink: 0 ready, 1 random, 2 held low
   int      sq_mode = 0;
@@ -460,7 +475,11 @@ module cfc_tb;
         end
       end
       default: begin
-        if (merge_open) begin
+        if (merge_open && end_watch && end_last_cycle >= 0 && ncycle == end_last_cycle + 1) begin
+          simple_op = op;
+          simple_expect = ST_OK;
+          simple_after_merge = 1;
+        end else if (merge_open) begin
           merge_expect = ST_ABORTED;
           stop_cycle = ncycle;
         end else begin
@@ -518,6 +537,7 @@ module cfc_tb;
         return;
       end
     end
+    taken_cycle = ncycle;
     operation_taken(op, stream, address, count, bad_parity);
     @(negedge clk_nest);
     iss_valid = 1'b0;
@@ -642,6 +662,7 @@ module cfc_tb;
     end
     if (iss_mchk === 1'b1) begin
       mchk_count++;
+      mchk_cycle_last = ncycle;
       if (!mchk_allowed) begin
         error("unexpected machine check (iss_mchk)");
       end
@@ -656,8 +677,9 @@ module cfc_tb;
     if (iss_done === 1'b1) begin
       int status;
       status = int'(iss_status);
-      if (simple_expect >= 0 && status == simple_expect) begin
+      if (simple_expect >= 0 && status == simple_expect && !(simple_after_merge && merge_open)) begin
         simple_expect = -1;
+        simple_after_merge = 0;
         if (simple_op == OP_ABORT && status == ST_OK) begin
           if (!l2_idle()) begin
             error("ABORT with no merge completed before the L2 requests had drained");
@@ -668,6 +690,11 @@ module cfc_tb;
         if (simple_expect == ST_REJECTED) begin
           error("the merge completed before the REJECTED of an operation taken during it");
         end
+        merge_completed(status);
+      end else if (simple_after_merge && merge_open && status == ST_ABORTED) begin
+        error("the ABORT stopped a merge whose last record the store queue had taken the cycle before");
+        simple_expect = -1;
+        simple_after_merge = 0;
         merge_completed(status);
       end else begin
         error($sformatf("unexpected iss_done with status %0d (operation expects %0d, merge expects %0d)",
@@ -893,10 +920,45 @@ module cfc_tb;
     store_queue_side();
     request_side();
     return_side();
+    watch_merge_end();
+    watch_requests_after_mchk();
     if (rst_nest_n && !nest_in_reset()) begin
       nest_reset_seen = 0;
     end
   end
+
+  // iss_ready is 0 from the second cycle after the store queue takes the
+  // last record until the merge's iss_done, and after an ABORT taken in the
+  // cycle after it, until the ABORT's own iss_done
+  function automatic void watch_merge_end();
+    if (!end_watch || !rst_nest_n) begin
+      return;
+    end
+    if (end_last_cycle < 0) begin
+      if (merge_open && m.merged_count > 0 && m.out_count == m.merged_count) begin
+        end_last_cycle = ncycle;
+      end
+      return;
+    end
+    if (ncycle >= end_last_cycle + 2 && (merge_open || simple_after_merge) && iss_ready === 1'b1 && !end_reported) begin
+      end_reported = 1;
+      error($sformatf("iss_ready is 1 in cycle %0d after the store queue took the last record, before the %s iss_done",
+                      ncycle - end_last_cycle, merge_open ? "merge's" : "ABORT's"));
+    end
+  endfunction
+
+  // a request presented before the iss_mchk pulse stays, and none may rise
+  // after it
+  function automatic void watch_requests_after_mchk();
+    if (!quiet_after_mchk || mchk_count == quiet_mchk_base || l2_req_valid !== 1'b1) begin
+      return;
+    end
+    if (l2_req_present_since > mchk_cycle_last && l2_req_present_since != quiet_reported) begin
+      quiet_reported = l2_req_present_since;
+      error($sformatf("L2 request for stream %0d (line %h, count %0d) presented %0d cycles after the iss_mchk pulse",
+                      l2_req_tag, l2_req_line, l2_req_count, ncycle - mchk_cycle_last));
+    end
+  endfunction
 
   // AHB helpers
 
@@ -1531,6 +1593,105 @@ module cfc_tb;
     l2_setup(18, 80, 1, 10);
   endtask
 
+  // keys of stream s starting at a given byte of a line
+  function automatic void offset_stream(int s, int offset);
+    m.stream_base[s] = {m.stream_base[s][43:6], 6'(offset)};
+    for (int i = 0; i < m.stream_count[s]; i++) begin
+      for (int b = 0; b < m.cfg_key_bytes; b++) begin
+        m.memory[m.record_address(s, i) + 44'(b)] = key_byte(m.raw_key[s][i], b);
+      end
+    end
+  endfunction
+
+  // the tag and beat that the L2 model offers at the next falling edge, for
+  // a run without gaps or shuffled returns
+  function automatic bit next_offer(output int tag, output int beat);
+    tag = -1;
+    beat = 0;
+    if (l2_active) begin
+      tag = l2_current.tag;
+      beat = l2_beat;
+      return 1;
+    end
+    foreach (l2_pending[r]) begin
+      if (l2_pending[r].due <= ncycle && !l2_held[l2_pending[r].tag]) begin
+        tag = l2_pending[r].tag;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A machine check with no merge running while a LOAD is carried out.
+  // Stream 2's first key is bad twice. Its retry, which spans two lines, is
+  // returned right before stream 1's first key, which is bad once, so that
+  // stream 1's retry is queued when the machine check drops every stream. A
+  // LOAD of stream 5 is taken with stream 1's first beat. No L2 request may
+  // be presented after the iss_mchk pulse, and the LOAD completes with OK.
+  task automatic load_mchk_case(int key_bytes);
+    int tag;
+    int beat;
+    int mchk_before;
+    longint load_cycle;
+    longint load_done_cycle;
+    string what;
+    configure(key_length(key_bytes), 200, 0);
+    what = $sformatf("machine check during a LOAD, KEYLEN %0d", m.cfg_key_bytes);
+    l2_setup(4, 100, 0, 0);
+    for (int s = 0; s < 6; s++) begin
+      m.random_streams(s, s, 3, 0);
+      offset_stream(s, s == 2 ? 32 : 0);
+    end
+    m.corrupt_left[2][0] = 2;
+    m.corrupt_left[1][0] = 1;
+    mchk_before = mchk_count;
+
+    load(0);
+    load(2);
+    wait_corrupted(1, 500);
+    l2_held[2] = 1;
+    l2_held[1] = 1;
+    load(1);
+    wait_held(2, 500);
+
+    // The LOAD is presented in the cycle in which stream 1's first beat is
+    // offered and l2_rsp_ready is 1, so that both are taken at one edge.
+    mchk_allowed = 1;
+    quiet_after_mchk = 1;
+    quiet_mchk_base = mchk_count;
+    @(posedge clk_nest);
+    l2_held[2:1] = 2'b00;
+    for (int c = 0; c < 100; c++) begin
+      @(posedge clk_nest);
+      #((nest_period_ps / 4) * 1ps);
+      if (next_offer(tag, beat) && tag == 1 && beat == 0 && l2_rsp_ready === 1'b1) begin
+        break;
+      end
+    end
+    issue(OP_LOAD, 5, m.stream_base[5], m.stream_count[5], 0);
+    load_cycle = taken_cycle;
+    wait_simple(200);
+    load_done_cycle = ncycle;
+    for (int c = 0; c < 200 && mchk_count == mchk_before; c++) begin
+      @(posedge clk_nest);
+    end
+    $display("errors_l2: %s: LOAD taken at %0d, iss_mchk at %0d, LOAD completed at %0d", what, load_cycle,
+             mchk_cycle_last, load_done_cycle);
+    if (mchk_count == mchk_before || mchk_cycle_last - load_cycle < 3 || load_done_cycle < mchk_cycle_last) begin
+      error($sformatf("bench: %s: the machine check did not meet the LOAD in progress", what));
+    end
+    wait_l2_idle(1000);
+    quiet_after_mchk = 0;
+    mchk_allowed = 0;
+    if (mchk_count != mchk_before + 1) begin
+      error($sformatf("%s: %0d machine checks, expected one", what, mchk_count - mchk_before));
+    end
+    ahb_check(REG_STATUS, 32'h0, {what, ": STATUS"});
+    check_errlog(errlog_word(1, CAUSE_L2, 2, 0, 0, 0), 0, what);
+    merge(6, 300);
+    clear_log();
+  endtask
+
   task automatic test_errors_l2();
     watchdog_cycles = 30000;
     l2_setup(18, 80, 1, 10);
@@ -1585,6 +1746,14 @@ module cfc_tb;
     // retry of stream 0 is outstanding, the L2 takes no more requests, so
     // streams 1 to 7 hold the other entries and the LOAD of stream 8 waits
     fetch_table_full_mchk();
+
+    if ($test$plusargs("mchk_in_load")) begin
+      load_mchk_case(40);
+      load_mchk_case(60);
+      load_mchk_case(100);
+      l2_setup(18, 80, 1, 10);
+      configure(64, 80, 0);
+    end
 
     // and the unit works on
     random_merge(8, 10, 0, 3000);
@@ -2211,6 +2380,72 @@ module cfc_tb;
     end
   endtask
 
+  // A write whose data phase a fabric reset cuts, from a master that drives
+  // other data once it is in reset. The write follows an idle bus, or has
+  // its address phase in the last cycle of a read, whose acknowledge is then
+  // still high so that the slave waits several edges for it. The reset falls
+  // lag edges after the address phase, and the register must read back its
+  // old value or the written one.
+  task automatic cut_write_case(logic [11:0] address, logic [31:0] old_value, logic [31:0] data, logic [31:0] other,
+                                bit after_read, int lag);
+    logic [31:0] value;
+    longint address_count;
+    int result;
+    string bus;
+    string what;
+    bus = after_read ? "right behind a read" : "on an idle bus";
+    what = $sformatf("write of %h to %h %s, fabric reset %0d edges after its address phase", data, address, bus, lag);
+    ahb_write(address, old_value);
+    fab_cycles(6);
+    u_ahb.reset_data = other;
+    address_count = u_ahb.addresses + (after_read ? 2 : 1);
+    fork
+      begin
+        logic [31:0] unused;
+        logic [31:0] read_value;
+        int read_result;
+        if (after_read) begin
+          u_ahb.access_pair(0, REG_ID, 32'h0, 1, address, data, read_value, unused, read_result, result);
+        end else begin
+          u_ahb.access(1, address, data, 3'd2, unused, result);
+        end
+      end
+      begin
+        while (u_ahb.addresses < address_count) begin
+          @(posedge clk_fab);
+        end
+        fab_cycles(lag);
+        #((fab_period_ps / 4) * 1ps);
+        rst_fab_n = 1'b0;
+        fab_fall_cycle = fcycle;
+      end
+    join
+    fab_cycles(8);
+    fab_reset_off();
+    ahb_read(address, value);
+    if (result != AHB_CANCELLED) begin
+      error($sformatf("bench: %s ended with %s before the reset", what, m.response_name(result)));
+    end
+    if (value !== old_value && value !== data) begin
+      error($sformatf("%s: register reads %h, expected %h or %h (the master drove %h in reset)", what, value, old_value,
+                      data, other));
+    end
+  endtask
+
+  task automatic cut_writes();
+    logic [31:0] config_other;
+    config_other = config_word(key_length(82), 16'h29CA, 0);
+    u_ahb.reset_data_on = 1;
+    for (int after_read = 0; after_read < 2; after_read++) begin
+      for (int lag = 0; lag < 4; lag++) begin
+        cut_write_case(REG_CONFIG, config_reset(), config_word(1, 16'hC7, 0), config_other, after_read, lag);
+        cut_write_case(REG_ERRINJ, 32'h0, 32'h0, 32'h0029_CA54, after_read, lag);
+      end
+    end
+    u_ahb.reset_data_on = 0;
+    ahb_write(REG_ERRINJ, 32'h0);
+  endtask
+
   task automatic test_fab_reset();
     logic [31:0] value;
     logic [31:0] old_config;
@@ -2304,11 +2539,77 @@ module cfc_tb;
     ahb_write(REG_ERRINJ, 32'h0);
     ahb_check(REG_CONFIG, config_word(40, 64, 0), "CONFIG after the fabric resets");
 
+    // writes cut before the slave has taken their data
+    if ($test$plusargs("cut_writes")) begin
+      cut_writes();
+      configure(40, 64, 0);
+    end
+
     // writes against minimum-width fabric resets at the stated clock and at 100 MHz
     fabric_reset_writes();
     fabric_period(SLOW_FAB_PERIOD_PS);
     fabric_reset_writes();
     random_merge(4, 8, 0, 2000);
+  endtask
+
+  // Streams 0 to 2 hold one, two and three keys of zeros, and streams 3 to
+  // last_loaded are loaded empty. Every stream of the merge above stream 2
+  // still holds its start key, which equals the zero keys, so it sorts after
+  // the last record. Descending merges use keys of 0xFF bytes, which code
+  // the same. With abort set, an ABORT is presented in the cycle after the
+  // store queue takes the last record.
+  task automatic last_record_case(int streams, int last_loaded, bit descending, bit abort);
+    string what;
+    what = $sformatf("merge of %0d streams, %0d loaded", streams, last_loaded + 1);
+    if (descending) begin
+      what = {what, ", descending"};
+    end
+    if (abort) begin
+      what = {what, ", ABORT after the last record"};
+    end
+    configure(8, 128, descending);
+    for (int s = 0; s < 3; s++) begin
+      for (int i = 0; i <= s; i++) begin
+        m.raw_key[s][i] = descending ? m.number_key(64'hFFFF_FFFF_FFFF_FFFF) : '0;
+      end
+      m.place_stream(s, s + 1);
+    end
+    for (int s = 3; s <= last_loaded; s++) begin
+      m.place_stream(s, 0);
+    end
+    load_streams(0, last_loaded);
+    end_watch = 1;
+    end_last_cycle = -1;
+    end_reported = 0;
+    start_merge(streams);
+    if (abort) begin
+      for (int c = 0; c < 2000 && m.out_count < m.merged_count; c++) begin
+        @(posedge clk_nest);
+      end
+      issue(OP_ABORT, 0, 44'h0, 0, 0);
+      if (taken_cycle != end_last_cycle + 1) begin
+        error($sformatf("%s: the ABORT was taken %0d cycles after the store queue took the last record, expected 1",
+                        what, taken_cycle - end_last_cycle));
+      end
+    end
+    wait_merge(2000, ST_OK);
+    if (abort) begin
+      wait_simple(2000);
+    end
+    end_watch = 0;
+    $display("abort: %s, %0d records, iss_done %0d cycles after the last record", what, m.out_count,
+             merge_done_cycle - end_last_cycle);
+  endtask
+
+  task automatic last_record_cases();
+    l2_setup(WORKLOAD_L2_LATENCY, 100, 0, 0);
+    sq_mode = 0;
+    for (int abort = 0; abort < 2; abort++) begin
+      last_record_case(4, 3, 0, abort);
+      last_record_case(4, 2, 0, abort);
+      last_record_case(8, 7, 0, abort);
+      last_record_case(4, 3, 1, abort);
+    end
   endtask
 
   task automatic test_abort();
@@ -2394,6 +2695,12 @@ module cfc_tb;
       issue(OP_ABORT, 0, 44'h0, 0, 0);
       wait_merge(2000, ST_ABORTED);
       nest_cycles(4);
+    end
+
+    // the end of a merge whose last stream never starts
+    if ($test$plusargs("after_last_record")) begin
+      last_record_cases();
+      configure(24, 32, 0);
     end
 
     // a full merge afterwards

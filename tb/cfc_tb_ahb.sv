@@ -28,6 +28,14 @@ module cfc_tb_ahb (
   int     wait_states = 0;
   string  protocol_note = "";
 
+  // address phases sampled so far
+  longint addresses = 0;
+
+  // With reset_data_on set, the master also gives up the write data while it
+  // is in reset and drives reset_data instead, as a master in reset may.
+  bit          reset_data_on = 0;
+  logic [31:0] reset_data = '0;
+
   initial begin
     hsel   = 1'b0;
     haddr  = '0;
@@ -131,12 +139,15 @@ module cfc_tb_ahb (
       result = AHB_PROTOCOL;
     end
     address_edge = edges + 1;
+    addresses++;
 
     // data phase
     @(negedge clk);
     address_time = edge_time;
     go_idle();
-    hwdata = write ? wdata : 32'hDEAD_BEEF;
+    if (rst_n || !reset_data_on) begin
+      hwdata = write ? wdata : 32'hDEAD_BEEF;
+    end
     cycles = 0;
     forever begin
       if (!rst_n) begin
@@ -176,11 +187,11 @@ module cfc_tb_ahb (
   endtask
 
   // two transfers back to back, the second address phase in the data phase
-  // of the first; only for runs without resets
+  // of the first; a fabric reset cancels both
   task automatic wait_ready(output bit timed_out);
     int cycles;
     cycles = 0;
-    while (!hreadyout && cycles < TIMEOUT_CYCLES) begin
+    while (rst_n && !hreadyout && cycles < TIMEOUT_CYCLES) begin
       @(negedge clk);
       cycles++;
     end
@@ -204,27 +215,49 @@ module cfc_tb_ahb (
     hwrite = first_write;
     hsize  = 3'd2;
     wait_ready(timed_out);
+    if (!rst_n) begin
+      go_idle();
+      first_result = AHB_CANCELLED;
+      second_result = AHB_CANCELLED;
+      return;
+    end
     if (timed_out) begin
       go_idle();
       return;
     end
+    addresses++;
 
     @(negedge clk);
-    hwdata = first_write ? first_wdata : 32'hDEAD_BEEF;
+    if (rst_n || !reset_data_on) begin
+      hwdata = first_write ? first_wdata : 32'hDEAD_BEEF;
+    end
     haddr  = second_address;
     hwrite = second_write;
     wait_ready(timed_out);
+    if (!rst_n) begin
+      go_idle();
+      first_result = AHB_CANCELLED;
+      second_result = AHB_CANCELLED;
+      return;
+    end
     if (timed_out) begin
       go_idle();
       return;
     end
+    addresses++;
     first_result = hresp ? AHB_ERROR : AHB_OKAY;
     first_rdata = hrdata;
 
     @(negedge clk);
     go_idle();
-    hwdata = second_write ? second_wdata : 32'hDEAD_BEEF;
+    if (rst_n || !reset_data_on) begin
+      hwdata = second_write ? second_wdata : 32'hDEAD_BEEF;
+    end
     wait_ready(timed_out);
+    if (!rst_n) begin
+      second_result = AHB_CANCELLED;
+      return;
+    end
     if (timed_out) begin
       return;
     end
@@ -237,6 +270,13 @@ module cfc_tb_ahb (
   always @(negedge clk) begin
     if (!rst_n) begin
       go_idle();
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (reset_data_on) begin
+      go_idle();
+      hwdata = reset_data;
     end
   end
 
