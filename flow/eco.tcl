@@ -195,8 +195,12 @@ if {[llength $held]} {
 # routed delay in run 5, so setup is repaired to a margin.
 # Each setup move costs a full update of required times, about 3 s, so the
 # setup repairs are bounded.
+# Setup is repaired by sizing, threshold swaps, pin swaps and cloning only.
+# Rebuffering builds its trees from the global routes, and in run 11 it
+# stopped the stage at its first move (RSZ-0074, a route reaching 2 of a
+# net's 3 pins).
 set setup_margin 15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 300
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 300 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 # Legalization and the reroute took up to 14 ps of hold from paths repaired
@@ -208,7 +212,7 @@ set_false_path -hold -from [get_ports scan_en]
 set hold_margin [expr {20.0 - [dict get $limits hold_uncertainty]}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 100 -skip_buffering
 
 # legalization of new and resized cells
 # Every cell that the repair left alone is locked, so that only the new
