@@ -195,12 +195,13 @@ if {[llength $held]} {
 # routed delay in run 5, so setup is repaired to a margin.
 # Each setup move costs a full update of required times, about 3 s, so the
 # setup repairs are bounded.
-# Setup is repaired by sizing, threshold swaps, pin swaps and cloning only.
-# Rebuffering builds its trees from the global routes, and in run 11 it
-# stopped the stage at its first move (RSZ-0074, a route reaching 2 of a
-# net's 3 pins).
+# Setup is repaired by sizing, threshold swaps and pin swaps only. Moves
+# that add, remove or clone cells build their trees from the global routes,
+# and in run 11 they stopped the stage at its first move (RSZ-0074, a route
+# reaching 2 of a net's 3 pins).
 set setup_margin 15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 300 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 300 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 # Legalization and the reroute took up to 14 ps of hold from paths repaired
@@ -212,7 +213,8 @@ set_false_path -hold -from [get_ports scan_en]
 set hold_margin [expr {20.0 - [dict get $limits hold_uncertainty]}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -max_iterations 100 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
 # legalization of new and resized cells
 # Every cell that the repair left alone is locked, so that only the new
