@@ -394,3 +394,27 @@ without taps. The record of each run is in the file of its name.
      - 62.3%
      - 47,447
      - 3.9%
+   * - 11_route
+     - 63e6f9c
+     - detailed placement (RTL of fd5fb72)
+     - +3.0
+     - 0
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - not counted at this stage
+     - 56.1% (floorplan check)
+     - 38,424
+     - 3.0%
+   * - 11_route
+     - 63e6f9c
+     - global route
+     - +3.2
+     - 0
+     - +7.1 ps at FF
+     - 0
+     - not routed
+     - 13,773 (OpenROAD's design area)
+     - 49% (OpenROAD's design area over the core)
+     - not counted at this stage
+     - not counted at this stage

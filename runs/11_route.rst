@@ -1,0 +1,129 @@
+Run 11_route: the base rebuilt for three port faults
+===================================================
+
+Three faults at the ports broke rules of the interface specification. Each
+was mended in the RTL (commit fd5fb72), and the testbench gained a test of
+each (commit 2381ca1), which fails on the RTL before the mend and passes
+after it, at 128 and at 64 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Bench case
+     - Fault
+     - Mend
+   * - ``test=fab_reset +cut_writes``
+     - A write to CONFIG cut by ``rst_fab_n`` between its address phase and
+       its first data edge read back 0x0029CA52, the data that the master
+       drove once in reset; a write of 0 to ERRINJ cut the same way left 4.
+       The slave's logic enters reset at the third edge after the fall, and
+       it took the write data and raised its request at one of the two edges
+       before.
+     - cfc_ahb_slave holds a write's data three edges (state HOLD) before
+       its request rises, so a fall before the data edge reaches the slave
+       through the reset synchronizer first, also when the synchronizer
+       resolves late. Writes take three more wait states.
+   * - ``test=abort +after_last_record``
+     - With stream 3 empty or not loaded (or streams 3 to 7 empty) and zero
+       keys in the lower streams, ``iss_ready`` stayed 1 for four cycles
+       after the last record and an ABORT taken in the cycle after it
+       stopped the merge with ABORTED. The start sentinel of a stream that
+       never started ties with zero keys and won one more step after the
+       last record, and the tree ended the merge only on an end-of-run
+       winner.
+     - cfc_tree ends the merge at the step that pushes the last record
+       (record count 1), as it sets the last flag.
+   * - ``test=errors_l2 +mchk_in_load``
+     - A machine check with no merge running while a LOAD was carried out:
+       stream 1's queued repeat was presented two cycles after the
+       ``iss_mchk`` pulse. The drain, which raises ``flush``, started only
+       when the LOAD completed.
+     - cfc_control completes the LOAD with OK at once on a fatal error in
+       LoadTable or LoadFetch and enters the drain, so ``flush`` rises in
+       the cycle of the pulse.
+
+On the RTL before the mend (128 bytes):
+
+.. code-block:: text
+
+   FAIL  bench        13 of 16 items passed
+   fail run/test=errors_l2,mchk_in_load: machine check at cycle 3783, LOAD of stream 8 completed at cycle 3783
+     L2 request for stream 1 (line 00000407c0, count 1) presented 2 cycles after the iss_mchk pulse
+   fail run/test=fab_reset,cut_writes: write of 0000c701 to 004 on an idle bus, fabric reset 0 edges after
+     its address phase: register reads 0029ca52, expected 00008080 or 0000c701
+   fail run/test=abort,after_last_record: iss_ready is 1 in cycle 2 after the store queue took the last
+     record, before the merge's iss_done
+
+The registers run's ERRINJ sweeps now reach 30 nest cycles instead of 18,
+because the three added wait states moved the write past the old range (the
+interface specification leaves the number of wait states open). With the
+mended RTL the whole bench, coverage and mutants passed at 128 bytes
+(``signoff run signoff/cfc.toml --only lock,design,bench,coverage,mutants``):
+98.8% of lines, 98.6% of branches, 29 of 30 mutants and 20 of 20 in control,
+the survivor being the fifo_empty read-ahead mutant that ``make formal``
+proves harmless. The bench at 64 bytes (``make bench-64``) passed 16 of 16.
+Synthesis gives 33,083 cells (33,144 before; the LOAD's pending machine
+check flag is gone).
+
+The build
+---------
+
+Run 11 is ``make final THREADS=8`` in the checkout from an empty build
+folder, with the flow of commit 63e6f9c (the scripts and constraints of run
+9 and of the cfc64 work since: the repair and threshold stages' targets from
+the loaded SDC and the clock stage's repeaters on long gate taps). Other runs
+(benches, mutants, CI trials) shared the machine during the clock stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - time
+     - setup WNS / TNS at SS
+     - hold
+     - notes
+   * - synthesis
+     - 63 s
+     -
+     -
+     - 33,083 cells, SLVT 6.6%
+   * - placement
+     - 419 s + 186 s
+     - +3.0 ps (ideal clocks)
+     -
+     - 38,424 cells, SLVT 3.0%; floorplan check passed (utilization 56.1%)
+   * - clock stage
+     - 53 min
+     - +21.5 ps
+     - +6.7 ps
+     - six repeaters on the key store's macro buffers; clk_nest skew 78.7 ps at SS, fakerams 34.5 ps ahead
+   * - global route
+     - 14 min
+     - +3.2 ps
+     - +7.1 ps at FF
+     - no overflow
+   * - detailed route
+     - 87 min
+     -
+     -
+     - 0 violations after the sixth stubborn-tiles iteration (14,316 after the first pass), 19.4 GB peak
+
+The repair on the routed database
+---------------------------------
+
+The stage stopped at its first setup move, 4.7 ps short on 33 endpoints:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 33 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.655 |   -12233.9 |       -9.6 |     33 | u_tree.g_loser\[5\].held\[34\]_reg/D
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_tree.select3\[2\]_reg/QN
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8412/Y' and net 'net8412' at grid (175845, 26505): found route to 2 pins, expected 3
+
+Rebuffering builds a buffer tree from the net's global route, and the route
+of ``net8412`` reached two of its three pins. With rebuffering skipped
+(commit 6a0da1f) the stage stopped at the same move with the same error, so
+buffer removal and cloning build such trees too. The setup repairs of the
+stage now size, swap thresholds and swap pins only (commit 7fd4c86); the
+stale route itself was not traced.
