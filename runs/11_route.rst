@@ -127,3 +127,45 @@ of ``net8412`` reached two of its three pins. With rebuffering skipped
 buffer removal and cloning build such trees too. The setup repairs of the
 stage now size, swap thresholds and swap pins only (commit 7fd4c86); the
 stale route itself was not traced.
+
+With those moves (``make final THREADS=8`` again from the routed database,
+the earlier stages' stamps unchanged):
+
+.. code-block:: text
+
+   [INFO FLW-0064] data slews pass 0: 4 drivers of pins over 130.0 ps at SS, 3 sized up
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.655 |   -12233.9 |       -9.6 |     33 | u_tree.g_loser\[5\].held\[34\]_reg/D
+       final |       0 |      18 |        0 |      0 |     2 |    +0.0% |   15.040 |   -12224.4 |        0.0 |      0 | u_tree.g_loser\[5\].held\[35\]_reg/D
+   [INFO RSZ-0032] Inserted 1457 hold buffers.
+   [INFO FLW-0060] 2884 nets changed their pins
+
+The reroute of the 2,884 changed nets began with 14,557 markers and ended
+with none (82 minutes, 21.2 GB peak), and the whole stage took 87 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - time
+     - setup WNS at SS
+     - hold at FF
+     - notes
+   * - repair on the routed database
+     - 87 min
+     - +7.2 ps (extracted)
+     - +11.2 ps
+     - 3 slew drivers sized, 18 cells resized for setup, 1,457 hold buffers
+   * - threshold swaps (no wire change)
+     - 2 min
+     - +7.2 ps
+     -
+     - no swap
+   * - final
+     - 4 min
+     - +7.2 ps (clk_fab +1,472.7 ps)
+     - +10.3 ps
+     - worst data slew 128.5 ps at SS (u_key_fetch.beat_data[12]_reg/SI)
+
+Setup after the repair (+7.2 ps) is half of run 9's +14.6 ps; the stage's
+own setup repair ended at +15.0 ps on its estimate, and the reroute and
+extraction took the rest.
