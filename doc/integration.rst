@@ -14,6 +14,10 @@ Unless a figure names another run, stepping A's figures come from run
 9_route, signed off in stepping A (SIGNOFF PASS inside ``make -j2 signoff
 THREADS=8`` on a clean checkout of commit d4a5379), and its views as ``make
 views`` built them from that run's database in the same ``make signoff``.
+Run 9 holds the RTL before commit fd5fb72. Run 11_route is the layout of
+the present RTL (runs/11_route.rst); its outline, pin places and supply grid
+come from the same floorplan script as run 9's, and its timing, power and
+scan figures are not yet in these notes.
 
 Views
 -----

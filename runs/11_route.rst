@@ -70,9 +70,12 @@ The build
 ---------
 
 Run 11 is ``make final THREADS=8`` in the checkout from an empty build
-folder, with the flow of commit 63e6f9c (the scripts and constraints of run
-9 and of the cfc64 work since: the repair and threshold stages' targets from
-the loaded SDC and the clock stage's repeaters on long gate taps). Other runs
+folder. The stages up to detailed routing ran at commit 63e6f9c and the
+later ones at commit 7fd4c86, whose inputs to the earlier stages are the
+same (the scripts and constraints of run 9 and of the cfc64 work since:
+the repair and threshold stages' targets from the loaded SDC and the clock
+stage's repeaters on long gate taps). The stages took 15,581 s in all,
+without the two stopped repair stages. Other runs
 (benches, mutants, CI trials) shared the machine during the clock stage.
 
 .. list-table::
@@ -169,3 +172,51 @@ with none (82 minutes, 21.2 GB peak), and the whole stage took 87 minutes.
 Setup after the repair (+7.2 ps) is half of run 9's +14.6 ps; the stage's
 own setup repair ended at +15.0 ps on its estimate, and the reroute and
 extraction took the rest.
+
+Sign-off
+--------
+
+``signoff run signoff/cfc.toml --record -j 12`` on run 11's final database
+(1,104 s) ended in SIGNOFF PASS and wrote 17 figures into runs/signoff.csv:
+
+.. code-block:: text
+
+   slack setup/func/SS | 0.007222 ns (at least 0), u_tree.select4[1]_reg/QN to u_tree.g_loser[5].held[9]_reg/D
+   slack hold/func/FF | 0.010616 ns (at least 0), l2_rsp_par[2] to u_key_fetch.in_par[2]_reg/D
+   slack setup/shift/SS | 0.38109 ns (at least 0), u_ahb.hold_wdata[2]_reg/QN to u_ahb.cfg_key_bytes[3]_reg/D
+   electrical slew/func/SS | 0 pins over; worst u_key_fetch.beat_data[12]_reg/SI 0.1285 ns (at most 0.15)
+   clocks slew/func/TT | 43.856 ps (at most 60), u_tree.g_level3[4].node[12]_reg/CLK; 0 of 5805 pins over
+   ir drop/VDD | 1.4886 % (at most 3), 10.4 mV at u_tree.u_level1.u_macro
+   ir drop/VSS | 1.5757 % (at most 3), 11 mV at u_tree.u_level2.u_macro
+   power total | 62.44 mW on the run test=workload, mode func, corner TT
+   mutants all | 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   SIGNOFF PASS cfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own checks (``make scan-flush xcheck check-floorplan reports views
+views-check`` on the same database):
+
+.. code-block:: text
+
+   scan_flush: 12 of 12 chains pass, 118 s
+   XCHECK PASS
+   check_floorplan: passed (utilization 53.9%, 5791 scan flops in 12 chains)
+   vt_share cfc.odb: 45996 cells, LVT 18826, RVT 25379, SLVT 1791 (3.9%, limit 25%)
+   utilization:                   57.6 % (cells, taps and macros over the L core)
+   clock clk_nest ss: 5723 registers, insertion 315.8 ps (282.9 to 358.3), skew 75.4 ps
+   macro branch clk_nest ss: 11 fakerams, insertion 284.7 ps (259.8 to 321.1), 31.1 ps ahead of the registers
+   hold ff func: 0 endpoints below zero, worst -
+   transition func: 639 pins over 100 ps, worst 128.5 ps
+   instances touched: 191 of 45996 (0.42%, budget 3.00%), cell area 33.72 um2 (0.54%)
+   stepping_b: PASS (modes func, shift)
+
+.. code-block:: text
+
+   views: done, every check passed
+   own checks: make exit status 0 (1,150 s)
+
+Against run 9 the layout has 559 more cells (45,996 against 45,437),
+setup at SS +7.2 ps against +14.6 ps, hold at FF +10.6 ps against +6.5 ps,
+and clk_nest's skew at SS 75.4 ps against 57.4 ps (78.7 ps after the clock
+stage). Stepping B's exposure is about the same: 639 data pins over 100 ps
+on 191 drivers (0.42%), no hold endpoint below zero at FF with 10 ps.
+Stepping B's ECO has not run on run 11.

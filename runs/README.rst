@@ -418,3 +418,15 @@ without taps. The record of each run is in the file of its name.
      - 49% (OpenROAD's design area over the core)
      - not counted at this stage
      - not counted at this stage
+   * - 11_route
+     - 7fd4c86
+     - final (sign-off with --record; make final from an empty build folder)
+     - +7.2
+     - 0
+     - met, +10.6 ps at FF
+     - 0
+     - 0, sign-off
+     - 6,235.2 of standard cells (sign-off)
+     - 57.6% (own report)
+     - 45,996 placed
+     - 3.9%

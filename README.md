@@ -11,57 +11,43 @@ structure carries parity; a step with a parity error is replayed once before
 a machine check is raised. Configuration and the error log sit on a 32-bit
 AHB-Lite port on the asynchronous fabric clock.
 
-The block is one flat level in ASAP7 at 900 MHz (nest clock) and 300 MHz
-(fabric clock), with 11 SRAM macros, on an L-shaped outline whose northeast
-corner is left to the core's L2 controller.
 
-![routed design, run 9_route](runs/9_route.png)
+![routed design, run 11_route](runs/11_route.png)
 
-cfc is signed off in stepping A: run 9_route is `make -j2 signoff
-THREADS=8` on a clean checkout of commit d4a5379 from an empty build folder,
-and the whole `signoff run signoff/cfc.toml` in it ended in SIGNOFF PASS in
-modes func and shift, with every own check passing (runs/9_route.rst).
-`signoff run signoff/cfc.toml --record` on the same layout at commit 1153c02
-wrote its figures into runs/signoff.csv. The views of run 9 are built and
-checked, and doc/integration.rst gives their figures.
+cfc is signed off in stepping A on run 11_route: `make final THREADS=8`
+from an empty build folder with the RTL, constraints and flow of commit
+7fd4c86 (the stages up to detailed routing ran at commit 63e6f9c, whose
+inputs to them are the same), and the whole `signoff run signoff/cfc.toml --record` on it ended
+in SIGNOFF PASS in modes func and shift, wrote its figures into
+runs/signoff.csv, and every own check passed (runs/11_route.rst). The
+views of run 11 are built and checked by `make views views-check`.
 
-Stepping B is signed off as an ECO that keeps the base's wires: run
-9_stepping_b, attempt p (runs/9_stepping_b.rst), built by the flow of
-commit 63f19f8 (release 1.1) from run 9's final database, passed the whole `signoff run
-signoff/cfc_b.toml --record` with SIGNOFF PASS, and its figures are in
-runs/signoff.csv. The ECO added 148 cells and moved 5 (0.34% of 45,585,
-against 3%), routed 485 nets (467 touched, 18 held nets in markers of an
-earlier pass; sign-off counts 476 nets rerouted), kept every other net's
-wires, clock nets included (789 of 789 as in the base, `make eco-check`),
-kept the clock tree's cells, flops, macros, pins and logic as sign-off's
-frozen check reads them, and met hold at FF with 10 ps of uncertainty
-(+3.7 ps) and 100 ps of maximum transition (worst 94.0 ps). Release 1.0's
-stepping B (commit 7d5a442, attempt e) routed every net again.
+Stepping B of the present RTL is not signed off: its ECO (`make
+stepping-b`) has not yet run on run 11's final database, and
+signoff/pending lists it. Stepping B was signed off on run 9, with the RTL
+before commit fd5fb72, as an ECO that keeps the base's wires (run
+9_stepping_b, attempt p, release 1.1, runs/9_stepping_b.rst): the whole
+`signoff run signoff/cfc_b.toml --record` gave SIGNOFF PASS, the ECO added
+148 cells and moved 5 (0.34% of 45,585, against 3%), routed 485 nets and
+kept every other net's wires, clock nets included (`make eco-check`), and
+met hold at FF with 10 ps of uncertainty (+3.7 ps) and 100 ps of maximum
+transition (worst 94.0 ps).
 
-Release 1.1 is commit 63f19f8: on a clean checkout of it, `make -j2 signoff
-THREADS=8` gave SIGNOFF PASS at both levels with every own check passing,
-and `make release` gave SIGNOFF PASS at both levels (runs/release_1.1.rst).
-Its build folder held run 9's base and attempt p's stepping B, and the
-stages' content stamps found nothing to rebuild.
+Releases 1.0 (commit 7d5a442) and 1.1 (commit 63f19f8) hold the RTL before
+commit fd5fb72 and the layouts of run 9 and its stepping B
+(runs/release_1.0.rst, runs/release_1.1.rst). Run 11 is not released.
 
 A derivative for keys of up to 64 bytes, cfc64, is in layout as a level of
 its own (doc/plan.rst, Derivative cfc64): the same RTL at `KEY_BYTES` = 64
 with 8 macros, top cell `cfc`, on its own smaller L (185.76 x 116.64 um box)
-and with stepping B's limits from its first run (signoff/cfc64.toml).
-Its first full sign-off (run 10_cfc64 attempt 1, flow of commit 55f5275)
-passed every check but electrical: four clock pins over 100 ps at SS (worst
-121.6 ps), on clock-gate and delay-buffer inputs 117 to 119 um from their
-driver. The clock stage now gives such a tap a repeater (commit 4b2114c),
-and cfc's clock stage rebuilt with that rule is unchanged. Attempt 2 (flow
-of 4b2114c) then gave SIGNOFF FAIL with electrical open: every clock pin
-under 100 ps, 8 data pins over at SS (worst 117.3 ps) on four nets driven
-by key fetch's input flops, which the routed-database repair left; record
-failed as no row is kept for a layout not signed off. Everything else
-passed, hold at FF by only +2.0 ps. signoff/pending lists cfc64's electrical
-miss and its missing record; cfc64 is not signed off. The
-repair and threshold stages now read their targets from the loaded SDC;
-rebuilt with them, cfc's and stepping B's final databases, DEFs and
-netlists are the released ones by md5 (runs/10_cfc64.rst).
+and with stepping B's limits from its first run (signoff/cfc64.toml). Its
+bench passes on the present RTL (`make bench-64`). Its two layouts (run
+10_cfc64) were built from the RTL before commit fd5fb72 and are not signed
+off: attempt 1 missed the 100 ps transition limit on 4 clock pins (worst
+121.6 ps), and attempt 2, with repeaters on long clock-gate taps, on 8 data
+pins driven by key fetch's input flops (worst 117.3 ps), with hold at FF
+met by only +2.0 ps. signoff/pending lists cfc64's electrical miss and its
+missing record.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, and the
@@ -69,47 +55,49 @@ notes for chip integration are doc/integration.rst.
 
 ## Targets and results
 
-Stepping A's layout, timing, power and drop figures come from run 9_route
-(flow of commit d4a5379) as read by the whole `signoff run signoff/cfc.toml`
-in modes func and shift, and recorded in runs/signoff.csv; stepping B's
-come from run 9_stepping_b attempt p (ECO of commit 63f19f8) as read by the
-whole `signoff run signoff/cfc_b.toml --record`. Bench, coverage and mutant
-figures come from stepping A's sign-off. Timing is at SS (0.63 V, 100 C), TT
-and FF with extracted parasitics, 5% derates and 10% on the macros.
+Stepping A's layout, timing, power and drop figures come from run 11_route
+(commit 7fd4c86) as read by the whole `signoff run signoff/cfc.toml
+--record` in modes func and shift, and recorded in runs/signoff.csv; its
+bench, coverage and mutant figures come from the same run. Stepping B's
+column is run 9_stepping_b, attempt p (release 1.1), the ECO on run 9's
+base with the RTL before commit fd5fb72; the ECO on run 11 is not signed
+off (below). Timing is at SS (0.63 V, 100 C), TT and FF with extracted
+parasitics, 5% derates and 10% on the macros.
 
-| target | limit | stepping A (run 9_route) | stepping B (run 9_stepping_b, attempt p) |
+| target | limit | stepping A (run 11_route) | stepping B (run 9_stepping_b, attempt p; RTL before fd5fb72) |
 |---|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | met, +14.6 ps (TNS 0) | met, +10.4 ps (TNS 0) |
-| fabric clock | 3333 ps | met, +1414.7 ps (final stage) | met, +1414.7 ps (final stage) |
-| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +6.5 ps at FF | met, worst +3.7 ps at FF with 10 ps |
-| scan shift | 10 ns on both clocks | setup +393 ps, hold +6.5 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +393 ps, hold +3.7 ps |
-| max transition | 150 ps (B: 100 ps) | met, worst 127.4 ps | met, worst 94.0 ps (clock pins included) |
-| clock transition | 60 ps | met, worst 38.5 ps at TT | met, worst 38.5 ps at TT |
+| nest clock, setup at SS | 1111 ps, no violation | met, +7.2 ps (TNS 0) | met, +10.4 ps (TNS 0) |
+| fabric clock | 3333 ps | met, +1472.7 ps (final stage) | met, +1414.7 ps (final stage) |
+| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +10.6 ps at FF | met, worst +3.7 ps at FF with 10 ps |
+| scan shift | 10 ns on both clocks | setup +381 ps, hold +10.6 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +393 ps, hold +3.7 ps |
+| max transition | 150 ps (B: 100 ps) | met, worst 128.5 ps | met, worst 94.0 ps (clock pins included) |
+| clock transition | 60 ps | met, worst 43.9 ps at TT | met, worst 38.5 ps at TT |
 | ECO share (B) | at most 3% of instances added or moved | - | 0.34% (148 added, 5 moved of 45,585), sign-off goal |
 | hold buffers (B, own script) | under 8% of cell area | - | 6.03% (5,139 hold buffers, 374.6 of 6,209.5 um2; 9 added by the ECO), `make eco-check` |
 | frozen against the base (B) | ports, logic, clock tree, pins, pin order, outline | - | 0 changes in each, sign-off |
 | clock wiring against the base (B, own check) | every clock net's shapes and vias as in the base | - | 789 of 789 clock nets as in the base, `make eco-check` |
-| SLVT share | at most 25% of cells | 3.8% (1,720 of 45,437), `make reports` | 4.3% (1,954 of 45,585), `make reports` |
-| clock skew and insertion (own script) | reported | clk_nest 57.4 ps skew, 335.7 ps insertion at SS; fakerams 44.7 ps ahead | clk_nest 58.0 ps skew, 337.7 ps insertion at SS; fakerams 46.1 ps ahead (clock cells and wires as in the base) |
-| stepping B exposure (own script) | 3% of instances, 8% of cell area | 206 instances (0.45%), 36.2 um2 (0.58%); no hold endpoint at FF with 10 ps, 677 data pins over 100 ps | - |
-| utilization (own script) | reported | 57.4% of the L core (cells, taps and macros) | 57.5% of the L core |
-| cells | planned about 50,000 instances, ceiling 100,000 | 45,437 placed standard cells and 11 macros (33,144 cells after synthesis; 31,408 at KEY_BYTES = 64); the specification plans about 41,000 | 45,585 placed standard cells and 11 macros |
+| SLVT share | at most 25% of cells | 3.9% (1,791 of 45,996), `make reports` | 4.3% (1,954 of 45,585), `make reports` |
+| clock skew and insertion (own script) | reported | clk_nest 75.4 ps skew, 315.8 ps insertion at SS; fakerams 31.1 ps ahead | clk_nest 58.0 ps skew, 337.7 ps insertion at SS; fakerams 46.1 ps ahead (clock cells and wires as in the base) |
+| stepping B exposure (own script) | 3% of instances, 8% of cell area | 191 instances (0.42%), 33.7 um2 (0.54%); no hold endpoint at FF with 10 ps, 639 data pins over 100 ps | - |
+| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | 57.5% of the L core |
+| cells | planned about 50,000 instances, ceiling 100,000 | 45,996 placed standard cells and 11 macros (33,083 cells after synthesis; 31,408 at KEY_BYTES = 64 in run 10); the specification plans about 41,000 | 45,585 placed standard cells and 11 macros |
 | outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | same |
 | routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker; 476 nets rerouted (sign-off goal: at most 485, the nets the ECO routed), every other net keeps the base's wires |
-| static IR drop | 3% per rail | VDD 1.49%, VSS 1.57% | VDD 1.49%, VSS 1.57% |
-| power | reported | 62.4 mW on the workload, 51.3 mW of it in the fakerams | 62.4 mW on the workload |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 1.58% | VDD 1.49%, VSS 1.57% |
+| power | reported | 62.4 mW on the workload | 62.4 mW on the workload |
 | DRC and LVS | no class beyond a stock block's | pass | pass |
 | gate-level simulation | every run from four starts | pass | pass |
-| merge interval, codewords deciding | at most 7 cycles | 5 | same RTL |
-| tie cost | at most 2 cycles per 32-byte chunk | 1.5 | same RTL |
-| mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | same RTL |
-| presorted runs (fetch-bound) | reported | 39.9 cycles per record | same RTL |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.5% of branches | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same RTL |
+| merge interval, codewords deciding | at most 7 cycles | 5 | 5 |
+| tie cost | at most 2 cycles per 32-byte chunk | 1.5 | 1.5 |
+| mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | 10.11 |
+| presorted runs (fetch-bound) | reported | 39.9 cycles per record | 39.9 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.6% of branches | 98.8% of lines, 98.5% of branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
-cfc64's figures come from run 10_cfc64 (runs/10_cfc64.rst), read by the
-whole `signoff run signoff/cfc64.toml` and the own checks; its limits are
-stepping B's from the first run. Neither attempt is signed off.
+cfc64's figures come from run 10_cfc64 (runs/10_cfc64.rst), on the RTL
+before commit fd5fb72, read by the whole `signoff run signoff/cfc64.toml`
+and the own checks; its limits are stepping B's from the first run.
+Neither attempt is signed off.
 
 | target | limit | cfc64 attempt 1 (flow of 55f5275) | cfc64 attempt 2 (flow of 4b2114c) |
 |---|---|---|---|
@@ -134,77 +122,67 @@ testbench with coverage and mutants, the testbench at KEY_BYTES = 64 (`make
 bench-64`), the constraints of both modes and both steppings, the flow from
 synthesis to GDS with the repair and threshold stages on the routed
 database, the stepping B ECO (eco/), the own reports and checks, the views
-of both steppings and the integration notes, `make signoff`, sign-off of
-stepping A (run 9_route), and sign-off of stepping B as an ECO that keeps
-the base's wires (run 9_stepping_b, attempt p): the repair takes a driver
-a faster flavour before a larger size, so that most repaired nets keep
-their wires, and lists its touched nets; the route stage holds every other
-net's wires as special wires and, near the nets it routes, as obstructions
-(eco/route.py, four passes, each later one routing again the nets in the
-previous pass's markers and those over 95 ps on its extracted wires); a
-split stage buffers each touched net still over 95 ps halfway to its slow
-loads (eco/split.tcl) and a fifth pass routes the halves; the clock-wiring
-check (`make eco-check`, seen to fail on attempt e's database and on `make
-eco-check-case`), the ECO's report (`make eco-report`) and the sign-off
-goal on rerouted nets.
-After the RTL freeze (commit b8f01f0) three RTL fixes were made, each for a
-failing bench case: the ERRINJ clear and hold-off, ERRLOG keeping the first
-event, and the tree's assertions before reset (doc/plan.rst, RTL freeze).
+and the integration notes, `make signoff`, and sign-off of stepping A on
+run 11 (above). The stepping B ECO keeps the base's wires: the repair takes
+a driver a faster flavour before a larger size, so that most repaired nets
+keep their wires, and lists its touched nets; the route stage holds every
+other net's wires as special wires and, near the nets it routes, as
+obstructions (eco/route.py, four passes, each later one routing again the
+nets in the previous pass's markers and those over 95 ps on its extracted
+wires); a split stage buffers each touched net still over 95 ps halfway to
+its slow loads (eco/split.tcl) and a fifth pass routes the halves; the
+clock-wiring check (`make eco-check`, seen to fail on attempt e's database
+and on `make eco-check-case`), the ECO's report (`make eco-report`) and the
+sign-off goal on rerouted nets. It was signed off on run 9 (release 1.1).
+Each RTL change after the freeze (commit b8f01f0) answers a failing bench
+case, which its commit names.
 For cfc64: its level (signoff/cfc64.toml on its locked limits, the
 generated 64-byte design file, `TARGET-64`), its floorplan branch with the
 bank place chosen from three placements, the floorplan check and CI on it,
 the repair and threshold stages' targets from the loaded SDC and the clock
-stage's repeaters on long gate taps (cfc and stepping B rebuilt unchanged),
-and two builds to GDS with their whole sign-off (runs/10_cfc64.rst); cfc64
-is not signed off (above).
-Survivor 92 is proved equivalent by sign-off itself, and survivor 2 by
-formal/. signoff/pending holds only cfc64's rows.
+stage's repeaters on long gate taps, and two builds to GDS with their whole
+sign-off (runs/10_cfc64.rst); cfc64 is not signed off (above).
+The surviving mutant, the fifo_empty read-ahead (survivor 2), is proved
+harmless by formal/ (`make formal`), and sign-off proves one other mutant
+equivalent itself. signoff/pending holds cfc64's rows and stepping B's.
 
-Release 1.1 is commit 63f19f8 (above and runs/release_1.1.rst). Release
-1.0 is commit 7d5a442: on a clean checkout of it, `make -j2 signoff THREADS=8` gave SIGNOFF PASS at both levels with every
-own check passing, and `make release` gave SIGNOFF PASS at both levels
-(runs/release_1.0.rst). Its build folder was run 9's: the base came from an
-empty folder at commit d4a5379 and the ECO's stages ran again at commit
-1153c02, and the stages' content stamps found nothing to rebuild.
-
-Other open items:
-- the sign-off goal on rerouted nets allows the nets the ECO routed (485),
-  which are the 467 nets its repair and split stage touched and 18 held
-  nets whose wires stood in a marker of an earlier route pass; sign-off
-  counted 476 nets rerouted, more than the 467 touched ones.
-- the held-wire ECO's route stage needs up to 31 GB in its first pass
-  (36 GB on attempts k and m), and the router's stubborn-tiles iteration
-  took a first pass to 49 GB, where the kernel stopped it (attempts l, m
-  and o); the first pass ends after its sixth iteration, and the route
-  passes and the sign-off runs of `make signoff` take turns on a lock. A
-  first pass that stalls before its sixth iteration can still reach the
-  stubborn-tiles iteration (attempt o).
+Open:
+- stepping B on run 11: `make stepping-b` from run 11's final database, its
+  whole `signoff run signoff/cfc_b.toml --record`, the ECO check, its views
+  and its other own checks have not run. The sign-off goal on rerouted
+  nets must then follow that ECO's own list (build/cfc_b/5_2_route.routed).
+- the sign-off goal on rerouted nets (signoff/cfc_b.toml) allows the nets
+  that the ECO routed on run 9 (485: 467 touched by its repair and split
+  stage and 18 held nets whose wires stood in a marker of an earlier route
+  pass); it follows the ECO's own list of the run it judges.
+- the held-wire ECO's route stage needed up to 31 GB in its first pass on
+  run 9 (36 GB on attempts k and m), and the router's stubborn-tiles
+  iteration took a first pass to 49 GB, where the kernel stopped it
+  (attempts l, m and o); the first pass ends after its sixth iteration, and
+  the route passes and the sign-off runs of `make signoff` take turns on a
+  lock. A first pass that stalls before its sixth iteration can still reach
+  the stubborn-tiles iteration (attempt o).
 - the split stage's buffers are placed with every other cell locked and
   are not sized; on attempt p the threshold stage found every pin under
   100 ps after it, and a held net over 95 ps is not split but left to the
-  threshold stage (`_12392_`, whose driver it took one flavour faster).
-- the full rebuild from an empty build folder ran at commit d4a5379 (run 9:
-  base to GDS, stepping A signed off, stepping B attempt d). At both
-  releases the base's stages were taken from that build by their content
-  stamps. Release 1.1's stepping B was built with the release's scripts in
-  two runs (attempt n to the fourth route pass, attempt p from the split
-  stage on); one `make stepping-b` from an empty stepping B folder on the
-  release checkout then gave the same final database, DEF and netlist byte
-  for byte (runs/release_1.1.rst). No empty-folder build of the base at
-  either release commit has run. At a fixed thread count the base rebuilds byte for byte (run 8's
-  final database, runs/8_route.rst), which was not checked again on this
-  machine.
-- stepping B's hold at FF is met by 3.7 ps at sign-off (attempt p), with
-  the 10 ps of uncertainty; the slack is thin, and sign-off's figure is the
-  only one that judges it.
-- the clock stage takes 28 minutes on this machine (51 in run 8 on the
-  former one): about half to build and balance the trees, and setup repair
-  moves that cost about 3 s each, so setup repairs are bounded. A probe
-  traced the cost to the paths that clock reconvergence pessimism removal
-  keeps at each timing point. At global route, a first pass with it turned
-  off, buffer removal skipped and a last setup pass after the slew repair
-  took 23 instead of 29 minutes and ended 6 ps better; it is not in the
-  flow. -max_iterations does not stop at its count, since every remaining
+  threshold stage.
+- run 11 was built by `make final THREADS=8` from an empty build folder,
+  not by `make signoff`; the stages before the routed-database repair ran
+  with the scripts of commit 63e6f9c, whose stage inputs equal those of
+  commit 7fd4c86. No empty-folder run of `make signoff` has run at the
+  present commit, and at a fixed thread count the base was last seen to
+  rebuild byte for byte in run 8 (runs/8_route.rst).
+- the routed-database repair mends setup by sizing and threshold and pin
+  swaps only, since moves that build buffer trees from the global routes
+  stopped it on run 11 (RSZ-0074 on a route reaching two of a net's three
+  pins); the stale route was not traced (runs/11_route.rst).
+- run 11's stages took longer on this machine than run 9's (clock stage 53
+  against 28 minutes, beside other runs; detailed route 87 against 43
+  minutes, alone). The clock stage spends about half its time building and
+  balancing the trees and the rest on setup repair moves that cost about
+  3 s each, so setup repairs are bounded; a probe traced the cost to the
+  paths that clock reconvergence pessimism removal keeps at each timing
+  point. -max_iterations does not stop at its count, since every remaining
   failing endpoint still gets one move.
 - weaknesses known from probes and reasoning, not yet answered by a test:
   the tree, output and key fetch targets have no same-unit ERRINJ rewrite
@@ -213,19 +191,19 @@ Other open items:
   model leaves out the flop levels, merge start, abort, reset and the L2 and
   FIFO errors (model/README.rst); in run 8 clk_nest's skew at SS grew from
   55.7 ps after the clock stage to 86.2 ps after the routed-database repair,
-  for a cause not separated (runs/8_route.rst); run 9, whose repair resized
-  no clock buffer, ended at 57.4 ps.
+  for a cause not separated (runs/8_route.rst); the AHB slave's three-edge
+  write hold covers a synchronizer that resolves late, which no simulation
+  can show, so a hold of two edges would pass every bench case.
 - the locked limits apply stepping B's 100 ps maximum transition to every
   pin that sign-off times, clock pins included, where the specification
-  names data nets. Run 9's clock stage keeps clock pins under it, so
-  nothing is waived for it.
+  names data nets. The clock stage keeps clock pins under it, so nothing is
+  waived for it.
 - the limits add each fakeram's macro power to its Liberty power, about
   twice the macro power of the specification; IR drop passes with it.
-- cfc64 (KEY_BYTES = 64, 8 macros) synthesizes to 31,408 cells, against
-  33,144 at 128 from the same RTL. It passes every testbench run (`make
-  bench-64`), with 98.8% of lines and 98.5% of branches covered and 29 of 30
-  and 20 of 20 mutants caught. The survivor is the fifo_empty read-ahead
-  mutant, which `make formal` proves harmless at 128 only.
+- cfc64 (KEY_BYTES = 64, 8 macros) synthesized to 31,408 cells in run 10.
+  On the present RTL it passes every testbench run (`make bench-64`). The
+  fifo_empty read-ahead mutant, which survives the bench, is proved
+  harmless by `make formal` at 128 bytes only.
 - cfc64's die-area goal is not among the locked limits yet; sign-off reads
   21,667 um2 (the L's bounding box) on its first placement.
 - `make -j3 signoff THREADS=8` with cfc64 has not run from an empty build
@@ -247,7 +225,7 @@ project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, the outline and throughput goals through `signoff`, model self-test, four-state check, proof of the fifo_empty mutant, flow through detailed placement, early sign-off, floorplan check, each with its failing case where it has one; for cfc64 the lock check and the bench at 64 bytes, the flow through global placement, early sign-off, the floorplan check and the floorplan's own failing case |
-| `make -j3 signoff THREADS=8` | rebuilds cfc to GDS (8 threads) and cfc64 to GDS (7 threads) side by side, then stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml, signoff/cfc_b.toml and signoff/cfc64.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports; cfc64: scan flush, four-state check, floorplan check, reports); whole-design detailed routes, ECO route passes and sign-off runs take turns on one memory lock; it fails unless every verdict is SIGNOFF PASS and every own check passes. Its time from an empty build folder has not been measured with cfc64 (cfc and stepping B: about four hours in run 9, with `make -j2`) |
+| `make -j3 signoff THREADS=8` | rebuilds cfc to GDS (8 threads) and cfc64 to GDS (7 threads) side by side, then stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml, signoff/cfc_b.toml and signoff/cfc64.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports; cfc64: scan flush, four-state check, floorplan check, reports); whole-design detailed routes, ECO route passes and sign-off runs take turns on one memory lock; it fails unless every verdict is SIGNOFF PASS and every own check passes. Its time from an empty build folder has not been measured with cfc64 (cfc and stepping B: about four hours in run 9, with `make -j2`; run 11's base alone took 4.3 hours of stages on this machine, with `make final`) |
 | `make release` | after `make signoff`: `signoff run --release` on both levels side by side |
 | `make place` | synthesis, floorplan, scan, placement into build/cfc/ |
 | `make final` | clock trees, routing, the routed-database repair and threshold swaps, fill, final database, DEF, netlist and GDS |
