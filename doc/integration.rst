@@ -11,13 +11,10 @@ and registers are specified in the interface specification, and the design
 in the block specification.
 
 Unless a figure names another run, stepping A's figures come from run
-9_route, signed off in stepping A (SIGNOFF PASS inside ``make -j2 signoff
-THREADS=8`` on a clean checkout of commit d4a5379), and its views as ``make
-views`` built them from that run's database in the same ``make signoff``.
-Run 9 holds the RTL before commit fd5fb72. Run 11_route is the layout of
-the present RTL (runs/11_route.rst); its outline, pin places and supply grid
-come from the same floorplan script as run 9's, and its timing, power and
-scan figures are not yet in these notes.
+11_route (runs/11_route.rst), built by ``make final THREADS=8`` from an
+empty build folder and signed off in stepping A by ``signoff run
+signoff/cfc.toml --record`` (SIGNOFF PASS), and its views as ``make views``
+built them from that run's final database (``make views-check`` passed).
 
 Views
 -----
@@ -83,7 +80,7 @@ notch free on every layer. A placer that blocks a macro's whole ``SIZE``
 leaves the notch empty, so the parent must allow its own cells there.
 Signals of the block route on M1 to M7, and M8 and M9 carry only its grid.
 
-The table below is generated from the abstract and the DEF of run 9 by
+The table below is generated from the abstract and the DEF of run 11 by
 ``make pin-table`` (``scripts/pin_table.py``), which fails if the two
 disagree. Positions are the pins' lower edges, in um from the south-west
 corner of the bounding box, along y on the west edges and along x on the
@@ -114,14 +111,14 @@ own tree from its port. The SRAMs' clock pins sit on an early branch of the
      - 1,111 ps (900 MHz)
      - 10 ns
      - 30 ps, 5 ps (stepping B 10 ps)
-     - 9.78 fF
-     - 198 to 344 ps, 151 to 259 ps, 124 to 212 ps
+     - 9.42 fF
+     - 229 to 335 ps, 171 to 251 ps, 137 to 204 ps
    * - ``clk_fab``
      - 3,333 ps (300 MHz)
      - 10 ns
      - 100 ps, 5 ps (stepping B 10 ps)
-     - 3.32 fF
-     - 114 to 123 ps, 85 to 91 ps, 68 to 73 ps
+     - 3.84 fF
+     - 114 to 122 ps, 85 to 90 ps, 68 to 72 ps
 
 The insertion is the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The port budgets below count from the mean clock
@@ -172,8 +169,8 @@ those pins adds to it, so the parent holds its own grid to the chip's limit
 less this 3%. The block is analysed with the power of the testbench's
 workload and 3 mW for each 256x128 SRAM and 1.5 mW for each other SRAM on
 top of their Liberty power, so the figures are estimates (see Estimates).
-Run 9_route read 1.49% on VDD and 1.57% on VSS at sign-off, with 62.4 mW on
-the workload, 51.3 mW of it in the SRAMs (28.8 mW of Liberty power in
+Run 11_route read 1.49% on VDD and 1.58% on VSS at sign-off, with 62.4 mW on
+the workload, 51.2 mW of it in the SRAMs (28.7 mW of Liberty power in
 sign-off's instance table and the 22.5 mW above).
 
 Port timing
@@ -235,58 +232,59 @@ The 49 outputs that are constant by design (``sq_data[127:88]``,
      - Hold, SS
      - Hold, FF
    * - L2
-     - 493 ps
-     - 282 ps
-     - 72 ps
-     - 240 ps
-     - 152 ps
+     - 478 ps
+     - 270 ps
+     - 94 ps
+     - 215 ps
+     - 139 ps
    * - Core issue
-     - 485 ps
-     - 277 ps
-     - 30 ps
-     - 223 ps
-     - 147 ps
+     - 471 ps
+     - 265 ps
+     - 25 ps
+     - 207 ps
+     - 136 ps
    * - Store queue
-     - 516 ps
-     - 284 ps
-     - 15 ps
-     - 221 ps
-     - 145 ps
+     - 503 ps
+     - 273 ps
+     - 25 ps
+     - 201 ps
+     - 133 ps
    * - AHB-Lite
-     - 287 ps
-     - 157 ps
-     - 362 ps
-     - 54 ps
+     - 289 ps
+     - 158 ps
+     - 307 ps
+     - 53 ps
      - 41 ps
    * - ``rst_nest_n``
      -
      -
-     - -188 ps
-     - 209 ps
-     - 137 ps
+     - -169 ps
+     - 190 ps
+     - 127 ps
    * - ``rst_fab_n``
      -
      -
-     - -20 ps
-     - 35 ps
-     - 32 ps
+     - -15 ps
+     - 31 ps
+     - 30 ps
    * - Scan chains 0 to 10
-     - 557 ps
-     - 321 ps
-     - -131 ps
-     - 241 ps
-     - 146 ps
+     - 541 ps
+     - 316 ps
+     - -130 ps
+     - 221 ps
+     - 136 ps
    * - Scan chain 11
-     - 267 ps
-     - 144 ps
-     - -20 ps
-     - 50 ps
-     - 40 ps
+     - 254 ps
+     - 139 ps
+     - -18 ps
+     - 48 ps
+     - 38 ps
 
 ``make views-check`` prints these figures for every corner, and the table
-gives stepping A's views of run 9 (half picoseconds rounded up). Inside the
-block, sign-off of run 9 read +14.6 ps of setup slack at SS and +6.5 ps of
-hold slack at FF, with a worst data slew of 127.4 ps. The slacks are estimates (see Estimates).
+gives stepping A's views of run 11 (half picoseconds rounded up). Inside the
+block, sign-off of run 11 read +7.2 ps of setup slack at SS and +10.6 ps of
+hold slack at FF, with a worst data slew of 128.5 ps. The slacks are
+estimates (see Estimates).
 
 Scan
 ----
@@ -298,7 +296,7 @@ is a functional cycle with ``scan_en`` at 0. The scan flops have only an
 inverting output, so a chain of an odd number of flops shifts out the
 complement of what was shifted in. The 14 synchronizer flops are not
 scanned. The counts below are those of ``make scan-flush`` on the netlist of
-run 9, which shifted a pattern through every chain.
+run 11, which shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -308,18 +306,18 @@ run 9, which shifted a pattern through every chain.
      - Clock
      - Scan flops
      - Shifted out
-   * - 0 and 5
+   * - 0, 3 and 7
      - ``clk_nest``
      - 519 each
      - inverted
-   * - 1 to 4, 6 to 10
+   * - 1, 2, 4 to 6, 8 to 10
      - ``clk_nest``
      - 520 each
      - as shifted in
    * - 11
      - ``clk_fab``
-     - 71
-     - inverted
+     - 74
+     - as shifted in
 
 Steppings
 ---------
