@@ -81,9 +81,18 @@ $(BUILD_B)/5_2_split.odb: $(BUILD_B)/split.stamp
 	$(call run,env ODB_IN=$(@D)/5_2_route_pass4.odb SPEF_IN=$(@D)/5_2_route_pass4.spef SDC_FILE=$(FUNC_B_SDC) LIMIT=$(ECO_SLEW_REROUTE) SLOW=$(@D)/5_2_route_pass4.slow \
 	  TOUCHED_IN=$(@D)/5_1_repair.touched TOUCHED_OUT=$(@D)/5_2_split.touched NETS_OUT=$(@D)/5_2_split.nets ODB_OUT=$@ $(OPENROAD) eco/split.tcl,5_2_split)
 
-$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_split.odb
+$(BUILD_B)/5_2_route_pass5.odb: $(BUILD_B)/5_2_split.odb
 	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass4_drc.rpt SLOW=$(@D)/5_2_split.nets SLEW_REROUTE=$(ECO_SLEW_REROUTE) PREVIOUS_ROUTED=$(@D)/5_2_route_pass4.routed PASS=pass5 \
 	  ODB_OUT=$@ $(ROUTE_ENV) TOUCHED=$(@D)/5_2_split.touched $(OPENROAD_PY) eco/route.py,5_2_route_pass5)
+
+# a sixth pass routes the nets in the fifth pass's markers, the held nets
+# among them losing their wires, and nothing else (no slow list); with no
+# marker it routes nothing and passes the database on. On run 11's stepping
+# B the fifth pass left one M2 spacing marker between a split net and a
+# held net beside the split buffer.
+$(BUILD_B)/5_2_route.odb: $(BUILD_B)/5_2_route_pass5.odb
+	$(call run,flock $(MEMORY_LOCK) env ODB_IN=$< MARKERS=$(@D)/5_2_route_pass5_drc.rpt SLOW=/dev/null PREVIOUS_ROUTED=$(@D)/5_2_route_pass5.routed PASS=pass6 \
+	  ODB_OUT=$@ $(ROUTE_ENV) TOUCHED=$(@D)/5_2_split.touched $(OPENROAD_PY) eco/route.py,5_2_route_pass6)
 
 # faster thresholds on what the route left, as the base's threshold stage,
 # with stepping B's slew limit; the swaps are applied to the routed database
