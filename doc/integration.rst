@@ -360,23 +360,25 @@ them.
    * - Wires
      - base
      - the base's on every net the ECO did not touch, clock nets included
-       (789 of 789 clock nets' shapes and vias as in the base, ``make
-       eco-check``); 485 nets routed again (467 touched by the repair or
-       split by the ECO, 18 held nets in a marker of an earlier route
-       pass), of which sign-off counts 476 with other wires than the
-       base's. Release 1.0's stepping B routed every net again.
+       (831 of 831 clock nets' shapes and vias as in the base, ``make
+       eco-check``); 424 nets routed again (401 touched by the repair or
+       split by the ECO, 23 held nets in a marker of an earlier route
+       pass), of which sign-off counts 419 with other wires than the
+       base's.
 
 Every other limit, clock and budget is the same in both steppings.
-Stepping B's figures come from run 9_stepping_b, attempt p, signed off with
-SIGNOFF PASS: setup +10.4 ps at SS, hold +3.7 ps at FF with 10 ps of
-uncertainty, worst slew 94.0 ps, 148 cells added and 5 moved against the
-base (0.34%), IR drop 1.49% on VDD and 1.57% on VSS. ``make views-b`` builds
-its views from that database and ``make views-check-b`` checks them (own
-check of ``make signoff``). Release 1.0's views of stepping B (attempt e)
-differed from stepping A's by at most 6.9 ps in the 78 port and insertion
-figures that the views check prints; attempt p's views have not been
-compared with stepping A's figure by figure here. Integration should read
-stepping B's own views rather than take stepping A's.
+Stepping B's figures come from run 11_stepping_b (runs/11_stepping_b.rst),
+the ECO of ``make stepping-b THREADS=8`` on run 11, signed off by ``signoff
+run signoff/cfc_b.toml --record`` with SIGNOFF PASS: setup +10.2 ps at SS,
+hold +4.1 ps at FF with 10 ps of uncertainty, worst slew 95.1 ps, 153 cells
+added and 4 moved against the base (0.34% of 46,149), IR drop 1.49% on VDD
+and 1.58% on VSS, 62.5 mW. ``make views-b`` builds its views from that
+database and ``make views-check-b`` checks them (both passed). Against
+stepping A's views of run 11, the 144 figures on the 78 lines that the
+views check prints differ by at most 11.8 ps, in the store queue's setup
+(13.5 ps in stepping B against 25.3 ps at SS); every other figure differs
+by at most 5.1 ps. Integration should read stepping B's own views rather
+than take stepping A's.
 
 Estimates
 ---------

@@ -430,3 +430,15 @@ without taps. The record of each run is in the file of its name.
      - 57.6% (own report)
      - 45,996 placed
      - 3.9%
+   * - 11_stepping_b
+     - 7353e72
+     - stepping B ECO keeping the base's wires, on run 11, final (sign-off with --record: SIGNOFF PASS)
+     - +10.2
+     - 0
+     - met, +4.1 ps at FF with 10 ps
+     - 0 (global route of the touched nets)
+     - 0, sign-off (and none in the kit's deck)
+     - 6,253.8 of standard cells (sign-off)
+     - 57.7% (own report)
+     - 46,149 placed (153 added, 4 moved; 424 nets routed, 419 rerouted by sign-off's count)
+     - 4.4%

@@ -20,18 +20,18 @@ cfc_b,bench_cycles_per_record,10.11
 cfc_b,bench_merge_interval_cycles,5
 cfc_b,bench_presorted_cycles_per_record,39.86
 cfc_b,bench_tie_chunk_cycles,1.5
-cfc_b,cell_area_um2,6209.45
+cfc_b,cell_area_um2,6253.76
 cfc_b,core_area_um2,28175.6
 cfc_b,die_area_um2,29687.2
-cfc_b,eco_changed_pct,0.335637
-cfc_b,eco_nets_rerouted,476
+cfc_b,eco_changed_pct,0.340202
+cfc_b,eco_nets_rerouted,419
 cfc_b,excepted_endpoints,528
 cfc_b,exceptions,10
-cfc_b,hold_slack_ns,0.0037
+cfc_b,hold_slack_ns,0.004056
 cfc_b,max_delays_ns,1
 cfc_b,period_ns,1.111
-cfc_b,power_mw,62.3913
-cfc_b,setup_slack_ns,0.010439
-cfc_b,synth_cells,33144
-cfc_b,timed_endpoints,25506
-cfc_b,wire_length_um,405606
+cfc_b,power_mw,62.4631
+cfc_b,setup_slack_ns,0.010176
+cfc_b,synth_cells,33083
+cfc_b,timed_endpoints,25514
+cfc_b,wire_length_um,404254

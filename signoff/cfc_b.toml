@@ -25,11 +25,11 @@ max = 3
 # The ECO routes the nets that its repair touched, both halves of each net
 # that its split stage buffered, and the held nets whose wires stood in a
 # marker of an earlier route pass, all listed in build/cfc_b/5_2_route.routed
-# (467 and 18 on run 9's attempt p); every other net keeps the base's wires.
+# (401 and 23 on run 11's stepping B); every other net keeps the base's wires.
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 485
+max = 424
 
 [[mode]]
 name = "func"

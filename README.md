@@ -22,16 +22,15 @@ in SIGNOFF PASS in modes func and shift, wrote its figures into
 runs/signoff.csv, and every own check passed (runs/11_route.rst). The
 views of run 11 are built and checked by `make views views-check`.
 
-Stepping B of the present RTL is not signed off: its ECO (`make
-stepping-b`) has not yet run on run 11's final database, and
-signoff/pending lists it. Stepping B was signed off on run 9, with the RTL
-before commit fd5fb72, as an ECO that keeps the base's wires (run
-9_stepping_b, attempt p, release 1.1, runs/9_stepping_b.rst): the whole
-`signoff run signoff/cfc_b.toml --record` gave SIGNOFF PASS, the ECO added
-148 cells and moved 5 (0.34% of 45,585, against 3%), routed 485 nets and
-kept every other net's wires, clock nets included (`make eco-check`), and
-met hold at FF with 10 ps of uncertainty (+3.7 ps) and 100 ps of maximum
-transition (worst 94.0 ps).
+Stepping B is signed off on run 11_stepping_b (runs/11_stepping_b.rst):
+`make stepping-b THREADS=8` on run 11's final database with the flow of
+commit 7353e72, and the whole `signoff run signoff/cfc_b.toml --record` on
+it ended in SIGNOFF PASS and wrote its figures into runs/signoff.csv; the
+ECO check, its views and their check, the scan flush, the reports and the
+ECO report all passed. The ECO added 153 cells and moved 4 (0.34% of
+46,149, against 3%), routed 424 nets and kept every other net's wires,
+clock nets included (`make eco-check`), and met hold at FF with 10 ps of
+uncertainty (+4.1 ps) and 100 ps of maximum transition (worst 95.1 ps).
 
 Releases 1.0 (commit 7d5a442) and 1.1 (commit 63f19f8) hold the RTL before
 commit fd5fb72 and the layouts of run 9 and its stepping B
@@ -59,39 +58,39 @@ Stepping A's layout, timing, power and drop figures come from run 11_route
 (commit 7fd4c86) as read by the whole `signoff run signoff/cfc.toml
 --record` in modes func and shift, and recorded in runs/signoff.csv; its
 bench, coverage and mutant figures come from the same run. Stepping B's
-column is run 9_stepping_b, attempt p (release 1.1), the ECO on run 9's
-base with the RTL before commit fd5fb72; the ECO on run 11 is not signed
-off (below). Timing is at SS (0.63 V, 100 C), TT and FF with extracted
-parasitics, 5% derates and 10% on the macros.
+column is run 11_stepping_b (flow of commit 7353e72), read the same way by
+the whole `signoff run signoff/cfc_b.toml --record`. Timing is at SS (0.63
+V, 100 C), TT and FF with extracted parasitics, 5% derates and 10% on the
+macros.
 
-| target | limit | stepping A (run 11_route) | stepping B (run 9_stepping_b, attempt p; RTL before fd5fb72) |
+| target | limit | stepping A (run 11_route) | stepping B (run 11_stepping_b) |
 |---|---|---|---|
-| nest clock, setup at SS | 1111 ps, no violation | met, +7.2 ps (TNS 0) | met, +10.4 ps (TNS 0) |
-| fabric clock | 3333 ps | met, +1472.7 ps (final stage) | met, +1414.7 ps (final stage) |
-| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +10.6 ps at FF | met, worst +3.7 ps at FF with 10 ps |
-| scan shift | 10 ns on both clocks | setup +381 ps, hold +10.6 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +393 ps, hold +3.7 ps |
-| max transition | 150 ps (B: 100 ps) | met, worst 128.5 ps | met, worst 94.0 ps (clock pins included) |
-| clock transition | 60 ps | met, worst 43.9 ps at TT | met, worst 38.5 ps at TT |
-| ECO share (B) | at most 3% of instances added or moved | - | 0.34% (148 added, 5 moved of 45,585), sign-off goal |
-| hold buffers (B, own script) | under 8% of cell area | - | 6.03% (5,139 hold buffers, 374.6 of 6,209.5 um2; 9 added by the ECO), `make eco-check` |
+| nest clock, setup at SS | 1111 ps, no violation | met, +7.2 ps (TNS 0) | met, +10.2 ps (TNS 0) |
+| fabric clock | 3333 ps | met, +1472.7 ps (final stage) | met, +1473.0 ps (final stage) |
+| hold at SS, TT and FF | no violation, 5 ps uncertainty (B: 10 ps) | met, worst +10.6 ps at FF | met, worst +4.1 ps at FF with 10 ps |
+| scan shift | 10 ns on both clocks | setup +381 ps, hold +10.6 ps; all 12 chains shift in simulation (`make scan-flush`) | setup +382 ps, hold +4.1 ps; all 12 chains shift in simulation (`make scan-flush`) |
+| max transition | 150 ps (B: 100 ps) | met, worst 128.5 ps | met, worst 95.1 ps (clock pins included) |
+| clock transition | 60 ps | met, worst 43.9 ps at TT | met, worst 44.2 ps at TT |
+| ECO share (B) | at most 3% of instances added or moved | - | 0.34% (153 added, 4 moved of 46,149), sign-off goal |
+| hold buffers (B, own script) | under 8% of cell area | - | 6.83% (5,856 hold buffers, 426.9 of 6,253.8 um2; 8 added by the ECO), `make eco-check` |
 | frozen against the base (B) | ports, logic, clock tree, pins, pin order, outline | - | 0 changes in each, sign-off |
-| clock wiring against the base (B, own check) | every clock net's shapes and vias as in the base | - | 789 of 789 clock nets as in the base, `make eco-check` |
-| SLVT share | at most 25% of cells | 3.9% (1,791 of 45,996), `make reports` | 4.3% (1,954 of 45,585), `make reports` |
-| clock skew and insertion (own script) | reported | clk_nest 75.4 ps skew, 315.8 ps insertion at SS; fakerams 31.1 ps ahead | clk_nest 58.0 ps skew, 337.7 ps insertion at SS; fakerams 46.1 ps ahead (clock cells and wires as in the base) |
+| clock wiring against the base (B, own check) | every clock net's shapes and vias as in the base | - | 831 of 831 clock nets as in the base, `make eco-check` |
+| SLVT share | at most 25% of cells | 3.9% (1,791 of 45,996), `make reports` | 4.4% (2,034 of 46,149), `make reports` |
+| clock skew and insertion (own script) | reported | clk_nest 75.4 ps skew, 315.8 ps insertion at SS; fakerams 31.1 ps ahead | clk_nest 74.6 ps skew, 319.4 ps insertion at SS; fakerams 31.3 ps ahead (clock cells and wires as in the base) |
 | stepping B exposure (own script) | 3% of instances, 8% of cell area | 191 instances (0.42%), 33.7 um2 (0.54%); no hold endpoint at FF with 10 ps, 639 data pins over 100 ps | - |
-| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | 57.5% of the L core |
-| cells | planned about 50,000 instances, ceiling 100,000 | 45,996 placed standard cells and 11 macros (33,083 cells after synthesis; 31,408 at KEY_BYTES = 64 in run 10); the specification plans about 41,000 | 45,585 placed standard cells and 11 macros |
+| utilization (own script) | reported | 57.6% of the L core (cells, taps and macros) | 57.7% of the L core |
+| cells | planned about 50,000 instances, ceiling 100,000 | 45,996 placed standard cells and 11 macros (33,083 cells after synthesis; 31,408 at KEY_BYTES = 64 in run 10); the specification plans about 41,000 | 46,149 placed standard cells and 11 macros |
 | outline | L, 1.6:1 box, notch 35% x 40%; die area at most 29,700 um2 | 218.16 x 136.08 um box (29,687 um2), notch 75.60 x 54.00 um | same |
-| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker; 476 nets rerouted (sign-off goal: at most 485, the nets the ECO routed), every other net keeps the base's wires |
-| static IR drop | 3% per rail | VDD 1.49%, VSS 1.58% | VDD 1.49%, VSS 1.57% |
-| power | reported | 62.4 mW on the workload | 62.4 mW on the workload |
+| routing | signals on M1 to M7, no overflow, no DRC | no overflow, no marker | no marker; 419 nets rerouted (sign-off goal: at most 424, the nets the ECO routed), every other net keeps the base's wires |
+| static IR drop | 3% per rail | VDD 1.49%, VSS 1.58% | VDD 1.49%, VSS 1.58% |
+| power | reported | 62.4 mW on the workload | 62.5 mW on the workload |
 | DRC and LVS | no class beyond a stock block's | pass | pass |
 | gate-level simulation | every run from four starts | pass | pass |
 | merge interval, codewords deciding | at most 7 cycles | 5 | 5 |
 | tie cost | at most 2 cycles per 32-byte chunk | 1.5 | 1.5 |
 | mean cycles per record | reported | 10.11 (L2 latency 20 cycles) | 10.11 |
 | presorted runs (fetch-bound) | reported | 39.9 cycles per record | 39.9 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.6% of branches | 98.8% of lines, 98.5% of branches |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.6% of branches | 98.8% of lines, 98.6% of branches |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
 cfc64's figures come from run 10_cfc64 (runs/10_cfc64.rst), on the RTL
@@ -122,18 +121,20 @@ testbench with coverage and mutants, the testbench at KEY_BYTES = 64 (`make
 bench-64`), the constraints of both modes and both steppings, the flow from
 synthesis to GDS with the repair and threshold stages on the routed
 database, the stepping B ECO (eco/), the own reports and checks, the views
-and the integration notes, `make signoff`, and sign-off of stepping A on
-run 11 (above). The stepping B ECO keeps the base's wires: the repair takes
+and the integration notes, `make signoff`, and sign-off of both steppings
+on run 11 (above). The stepping B ECO keeps the base's wires: the repair takes
 a driver a faster flavour before a larger size, so that most repaired nets
 keep their wires, and lists its touched nets; the route stage holds every
 other net's wires as special wires and, near the nets it routes, as
 obstructions (eco/route.py, four passes, each later one routing again the
 nets in the previous pass's markers and those over 95 ps on its extracted
 wires); a split stage buffers each touched net still over 95 ps halfway to
-its slow loads (eco/split.tcl) and a fifth pass routes the halves; the
+its slow loads (eco/split.tcl), a fifth pass routes the halves, and a
+sixth routes the nets in the fifth pass's markers, if any; the
 clock-wiring check (`make eco-check`, seen to fail on attempt e's database
 and on `make eco-check-case`), the ECO's report (`make eco-report`) and the
-sign-off goal on rerouted nets. It was signed off on run 9 (release 1.1).
+sign-off goal on rerouted nets. It was signed off on run 9 (release 1.1)
+and on run 11.
 Each RTL change after the freeze (commit b8f01f0) answers a failing bench
 case, which its commit names.
 For cfc64: its level (signoff/cfc64.toml on its locked limits, the
@@ -144,33 +145,33 @@ stage's repeaters on long gate taps, and two builds to GDS with their whole
 sign-off (runs/10_cfc64.rst); cfc64 is not signed off (above).
 The surviving mutant, the fifo_empty read-ahead (survivor 2), is proved
 harmless by formal/ (`make formal`), and sign-off proves one other mutant
-equivalent itself. signoff/pending holds cfc64's rows and stepping B's.
+equivalent itself. signoff/pending holds cfc64's rows only.
 
 Open:
-- stepping B on run 11: `make stepping-b` from run 11's final database, its
-  whole `signoff run signoff/cfc_b.toml --record`, the ECO check, its views
-  and its other own checks have not run. The sign-off goal on rerouted
-  nets must then follow that ECO's own list (build/cfc_b/5_2_route.routed).
 - the sign-off goal on rerouted nets (signoff/cfc_b.toml) allows the nets
-  that the ECO routed on run 9 (485: 467 touched by its repair and split
-  stage and 18 held nets whose wires stood in a marker of an earlier route
-  pass); it follows the ECO's own list of the run it judges.
+  that the ECO routed on run 11 (424: 401 touched by its repair and split
+  stage and 23 held nets whose wires stood in a marker of an earlier route
+  pass). It is a number written into the file from that run's list
+  (build/cfc_b/5_2_route.routed), so a new ECO run needs it set again.
 - the held-wire ECO's route stage needed up to 31 GB in its first pass on
-  run 9 (36 GB on attempts k and m), and the router's stubborn-tiles
+  run 9 (36 GB on attempts k and m) and 31.6 GB on run 11, and the router's stubborn-tiles
   iteration took a first pass to 49 GB, where the kernel stopped it
   (attempts l, m and o); the first pass ends after its sixth iteration, and
   the route passes and the sign-off runs of `make signoff` take turns on a
   lock. A first pass that stalls before its sixth iteration can still reach
   the stubborn-tiles iteration (attempt o).
 - the split stage's buffers are placed with every other cell locked and
-  are not sized; on attempt p the threshold stage found every pin under
-  100 ps after it, and a held net over 95 ps is not split but left to the
-  threshold stage.
+  are not sized; on run 9's attempt p and on run 11 the threshold stage
+  found every pin under 100 ps after it. A held net over 95 ps is not split
+  but left to the threshold stage (four on run 11).
 - run 11 was built by `make final THREADS=8` from an empty build folder,
   not by `make signoff`; the stages before the routed-database repair ran
   with the scripts of commit 63e6f9c, whose stage inputs equal those of
-  commit 7fd4c86. No empty-folder run of `make signoff` has run at the
-  present commit, and at a fixed thread count the base was last seen to
+  commit 7fd4c86. Its stepping B ran in two `make stepping-b THREADS=8`:
+  the first up to the fifth route pass, which left one marker, and the
+  second, with the sixth pass of commit 7353e72, from the fifth pass's
+  outputs renamed to the new rule's names (runs/11_stepping_b.rst). No
+  empty-folder run of `make signoff` has run at the present commit, and at a fixed thread count the base was last seen to
   rebuild byte for byte in run 8 (runs/8_route.rst).
 - the routed-database repair mends setup by sizing and threshold and pin
   swaps only, since moves that build buffer trees from the global routes
@@ -225,7 +226,7 @@ project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, the outline and throughput goals through `signoff`, model self-test, four-state check, proof of the fifo_empty mutant, flow through detailed placement, early sign-off, floorplan check, each with its failing case where it has one; for cfc64 the lock check and the bench at 64 bytes, the flow through global placement, early sign-off, the floorplan check and the floorplan's own failing case |
-| `make -j3 signoff THREADS=8` | rebuilds cfc to GDS (8 threads) and cfc64 to GDS (7 threads) side by side, then stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml, signoff/cfc_b.toml and signoff/cfc64.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports; cfc64: scan flush, four-state check, floorplan check, reports); whole-design detailed routes, ECO route passes and sign-off runs take turns on one memory lock; it fails unless every verdict is SIGNOFF PASS and every own check passes. Its time from an empty build folder has not been measured with cfc64 (cfc and stepping B: about four hours in run 9, with `make -j2`; run 11's base alone took 4.3 hours of stages on this machine, with `make final`) |
+| `make -j3 signoff THREADS=8` | rebuilds cfc to GDS (8 threads) and cfc64 to GDS (7 threads) side by side, then stepping B by its ECO, runs the whole `signoff run` on signoff/cfc.toml, signoff/cfc_b.toml and signoff/cfc64.toml and the own checks of each level (cfc: scan flush, four-state check, floorplan check, reports, views and their check; cfc_b: ECO check, views and their check, scan flush, reports; cfc64: scan flush, four-state check, floorplan check, reports); whole-design detailed routes, ECO route passes and sign-off runs take turns on one memory lock; it fails unless every verdict is SIGNOFF PASS and every own check passes. Its time from an empty build folder has not been measured with cfc64 (cfc and stepping B: about four hours in run 9, with `make -j2`; run 11's base alone took 4.3 hours of stages on this machine, with `make final`, and its stepping B 1.8 hours of stages, with `make stepping-b`) |
 | `make release` | after `make signoff`: `signoff run --release` on both levels side by side |
 | `make place` | synthesis, floorplan, scan, placement into build/cfc/ |
 | `make final` | clock trees, routing, the routed-database repair and threshold swaps, fill, final database, DEF, netlist and GDS |
