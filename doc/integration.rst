@@ -15,6 +15,8 @@ Unless a figure names another run, stepping A's figures come from run
 empty build folder and signed off in stepping A by ``signoff run
 signoff/cfc.toml --record`` (SIGNOFF PASS), and its views as ``make views``
 built them from that run's final database (``make views-check`` passed).
+Stepping A of run 11 and stepping B of run 11_stepping_b are release 1.2
+(commit ef42ff2, runs/release_1.2.rst).
 
 Views
 -----

@@ -32,9 +32,11 @@ ECO report all passed. The ECO added 153 cells and moved 4 (0.34% of
 clock nets included (`make eco-check`), and met hold at FF with 10 ps of
 uncertainty (+4.1 ps) and 100 ps of maximum transition (worst 95.1 ps).
 
-Releases 1.0 (commit 7d5a442) and 1.1 (commit 63f19f8) hold the RTL before
-commit fd5fb72 and the layouts of run 9 and its stepping B
-(runs/release_1.0.rst, runs/release_1.1.rst). Run 11 is not released.
+Release 1.2 (commit ef42ff2) is run 11 and its stepping B: `make release`
+passed the release bars at both levels (runs/release_1.2.rst). Releases 1.0
+(commit 7d5a442) and 1.1 (commit 63f19f8) hold the RTL before commit
+fd5fb72 and the layouts of run 9 and its stepping B (runs/release_1.0.rst,
+runs/release_1.1.rst).
 
 A derivative for keys of up to 64 bytes, cfc64, is in layout as a level of
 its own (doc/plan.rst, Derivative cfc64): the same RTL at `KEY_BYTES` = 64
@@ -209,7 +211,7 @@ Open:
   21,667 um2 (the L's bounding box) on its first placement.
 - `make -j3 signoff THREADS=8` with cfc64 has not run from an empty build
   folder, so its time and peak memory (design review, D2) are not measured;
-  cfc64's hand-off views, its integration notes and release 1.2 follow.
+  cfc64's hand-off views, its integration notes and its release follow.
 - the floorplan script's check of the macro column (FLW-0030) has not been
   seen to fail on a bad input; the floorplan check's lower-band rule, which
   holds the same column on the placed database, has (`make
