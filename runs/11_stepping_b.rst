@@ -188,3 +188,5 @@ by at most 5.1 ps (the L2's hold at SS, 112.3 and 117.4 ps). A script
 outside the repository compared the two check logs.
 
 The layout picture is runs/11_stepping_b.png (the final stage's).
+
+Release 1.2 (commit ef42ff2) holds this run with its base (runs/release_1.2.rst).
