@@ -219,6 +219,6 @@ setup at SS +7.2 ps against +14.6 ps, hold at FF +10.6 ps against +6.5 ps,
 and clk_nest's skew at SS 75.4 ps against 57.4 ps (78.7 ps after the clock
 stage). Stepping B's exposure is about the same: 639 data pins over 100 ps
 on 191 drivers (0.42%), no hold endpoint below zero at FF with 10 ps.
-Stepping B's ECO has not run on run 11.
+Stepping B's ECO on run 11 is run 11_stepping_b (runs/11_stepping_b.rst).
 
 Release 1.2 (commit ef42ff2) holds this run with its stepping B (runs/release_1.2.rst).
